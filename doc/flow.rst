@@ -32,11 +32,18 @@ Target                         Result
 ``partition-place``            ``3_place.odb``, placed, stitched and repaired, then
                                checked against its constraints (below)
 ``partition-cts``              ``4_cts.odb``, with the clock tree, repaired at SS and FF
+``partition-grt``              ``5_1_grt.odb``, routed globally and repaired at SS and FF
+``partition-route``            ``5_2_route.odb``, routed in detail and filled
+``partition-eco``              ``5_3_eco.odb``, the routed database with its last setup
+                               and hold misses repaired
+``partition-final``            ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and
+                               ``6_final.gds``, with timing at SS and FF
 ``partition-views``            ``views/hiz_partition.lef`` and
                                ``views/hiz_partition_ss.lib``, then
-                               ``views/hiz_partition_ff.lib``
+                               ``views/hiz_partition_ff.lib`` and ``_tt.lib``
 ``partition-check-floorplan``  the floorplan and scan targets of the placed database;
                                ``TARGETS=FILE`` checks against another targets file
+``partition-check-final``      the same targets on the final database
 ``partition-check``            ``partition-place`` and ``partition-check-floorplan``
 ``partition-check-bad``        shows that the target check fails on a damaged floorplan
 ``partition-ci``               ``partition-check`` and ``partition-check-bad``
@@ -77,6 +84,15 @@ placement   ``flow/lib/place.tcl``  timing-driven global placement, scan stitchi
                                     and setup, detailed placement
 clock tree  ``flow/lib/cts.tcl``    tree, SRAM clock buffers, setup and hold repair at
                                     SS and FF
+global      ``flow/lib/grt.tcl``    global routing, repair of slew, setup and hold at
+route                               SS and FF on its parasitics, incremental reroute
+detailed    ``flow/lib/drt.tcl``    detailed routing along the guides, filler cells
+route
+ECO         ``flow/lib/eco.tcl``    setup and hold repair on extracted parasitics,
+                                    reroute of the changed nets only
+final       ``flow/lib/final.tcl``  final database, DEF, netlist and SPEF, then
+                                    ``scripts/gds.py`` and the timing of each corner
+                                    (``flow/lib/final_timing.tcl``)
 views       ``flow/lib/views.tcl``  abstract LEF and Liberty model, one corner in each
                                     OpenROAD session
 ==========  ======================  ====================================================
@@ -194,11 +210,50 @@ the port budgets, once they count from the tree, cannot be read twice into one s
 With both corners loaded, the tree builder picks its dummy loads from the FF library,
 which has no physical cell (CTS-0118), so the tree is built without them.
 
+Routing
+~~~~~~~
+
+Global routing uses M2 to the block's top layer (M6 in the partition, M7 at the top),
+and the clock nets M4 and up. Each block may keep some capacity back on its layers in
+``flow/<block>/route.tcl`` (``route_adjustments``). After the first pass, slew, setup
+and hold are repaired on the global-route parasitics with SS and FF loaded, the cells
+are legalized and the routes patched incrementally. The stage reports congestion in
+its log and timing in ``reports/grt_func.txt`` and ``reports/grt_shift.txt``. Judge a
+change here: detailed routing takes far longer and should start only with no overflow
+and timing nearly met.
+
+Detailed routing follows the guides, then the rows are filled with decap and filler
+cells of the RVT flavor. ``reports/drt_summary.txt`` gives the router's violations
+left. The kit's technology LEF has no antenna rules, so ``check_antennas`` finds
+nothing. It runs so that a change of kit would show them.
+
+ECO and final
+~~~~~~~~~~~~~
+
+The ECO stage extracts the routed database in a session of its own, because
+``extract_parasitics`` drops the router's patches from the database in memory, and
+times both modes on that SPEF at SS and FF. If nothing misses, the database is passed
+on unchanged. Otherwise fillers are removed, ``repair_timing`` mends setup and then
+hold, only the new and resized cells are legalized (the rest are locked around
+``detailed_placement``), the wires of every net whose pins changed or moved are
+removed, and those nets are routed again before the rows are filled once more.
+``reports/eco_summary.txt`` gives the slacks before the ECO and the nets it touched.
+
+The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
+SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the
+kit's cell layouts and, at the top, the partition's GDS. It writes its own KLayout
+technology file with absolute LEF paths, because relative ones count from the DEF's
+folder and a DEF read from elsewhere loses its vias with only a warning. The kit's
+fakeram and the sensor black box have no layout and stay empty cells, and any other
+empty cell fails the stream. Timing is then reported at SS and at FF, each corner in
+a session of its own, in ``reports/final_<mode>_<corner>.txt``.
+
 Views
 ~~~~~
 
-The views are written from the placed database with the functional constraints and
-the wire estimate of the placement. The constraints give the clock port a driving cell,
+The views are written from the final database with the functional constraints, the
+built clock tree propagated and the extracted SPEF, so each arc holds the tree's
+latency. The constraints give the clock port a driving cell,
 as sign-off asks, but ``write_timing_model`` would count it into every arc, so the views
 session drops that one line and reads the result, which it keeps as
 ``views/hiz_partition_views.sdc``. Each corner

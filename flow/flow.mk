@@ -3,6 +3,7 @@
 THREADS ?= 8
 BUILD ?= build
 YOSYS ?= yosys
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -60,8 +61,20 @@ $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/2_floorplan.odb FORCE
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
-$$($(1)_DIR)/stamps/views: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/3_place.odb $(FLOW_LIB) flow/lib/views.tcl $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+$$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/4_cts.odb $(FLOW_LIB) flow/lib/grt.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+
+$$($(1)_DIR)/stamps/drt: $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_1_grt.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/drt.tcl $$($(1)_SETUP),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_2_route.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_3_eco.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
+
+$$($(1)_DIR)/stamps/views: $$($(1)_DIR)/6_final.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef $(FLOW_LIB) flow/lib/views.tcl $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 	@test -n "$$($(1)_RTL)" || { echo "synthesis: no RTL files for $(1), see designs/$(1).json"; exit 1; }
@@ -86,6 +99,32 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_openroad,flow/lib/report.tcl,$(1),4_cts_shift,FLOW_STAGE=4_cts FLOW_MODE=shift)
 	@head -4 $$($(1)_DIR)/reports/cts_shift.txt
 
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
+	$$(call run_openroad,flow/lib/grt.tcl,$(1),5_1_grt)
+	@head -4 $$($(1)_DIR)/reports/grt_func.txt
+	@grep -A12 "Final congestion report" $$($(1)_DIR)/5_1_grt.log | tail -12 || true
+
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/drt
+	$$(call run_openroad,flow/lib/drt.tcl,$(1),5_2_route)
+	@cat $$($(1)_DIR)/reports/drt_summary.txt
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco
+	$$(call run_openroad,flow/lib/extract.tcl,$(1),5_2_extract,FLOW_STAGE=5_2_route)
+	$$(call run_openroad,flow/lib/eco.tcl,$(1),5_3_eco)
+	@cat $$($(1)_DIR)/reports/eco_summary.txt
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
+	$$(call run_openroad,flow/lib/final.tcl,$(1),6_final)
+	@echo "run: GDS for $(1), log in $$($(1)_DIR)/6_gds.log"
+	@$(PYTHON_EXE) scripts/gds.py $(1) $$($(1)_DIR) $$($(1)_GDS) > $$($(1)_DIR)/6_gds.log 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/6_gds.log; echo "run: GDS failed"; exit 1; }
+	@tail -1 $$($(1)_DIR)/6_gds.log
+	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_ss,FLOW_CORNER=SS)
+	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_ff,FLOW_CORNER=FF)
+	@for f in func_ss func_ff shift_ss shift_ff; do head -4 $$($(1)_DIR)/reports/final_$$$$f.txt | tr '\n' ' '; echo; done
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb ;
+
 $$($(1)_DIR)/views/$(1)_ss.lib: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
 	$$(call run_openroad,flow/lib/views.tcl,$(1),views/ss,FLOW_CORNER=SS)
@@ -98,12 +137,16 @@ $$($(1)_DIR)/views/$(1)_tt.lib: $$($(1)_DIR)/views/$(1)_ff.lib
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_ss.lib ;
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-views $(2)-check $(2)-check-floorplan $(2)-check-floorplan-early $(2)-check-bad $(2)-ci
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-views $(2)-check $(2)-check-floorplan $(2)-check-final $(2)-check-floorplan-early $(2)-check-bad $(2)-ci
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place: $$($(1)_DIR)/reports/place_checked
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-views: $$($(1)_DIR)/views/$(1)_tt.lib
+$(2)-grt: $$($(1)_DIR)/5_1_grt.odb
+$(2)-route: $$($(1)_DIR)/5_2_route.odb
+$(2)-eco: $$($(1)_DIR)/5_3_eco.odb
+$(2)-final: $$($(1)_DIR)/6_final.odb
 
 # Check the placed design against its constraints in both modes: names that
 # match nothing, unconstrained endpoints, illegal macros, open supply pins
@@ -122,6 +165,11 @@ $(2)-check-floorplan: $$($(1)_DIR)/3_place.odb
 $(2)-check-floorplan-early: $$($(1)_DIR)/2_floorplan.odb
 	$$(call run_openroad,flow/check_floorplan.tcl,$(1),check_floorplan_early,FLOW_ODB=$$($(1)_DIR)/2_floorplan.odb FLOW_CHECK_STAGE=2_floorplan FLOW_TARGETS=$$(TARGETS))
 	@grep -c "^PASS" $$($(1)_DIR)/check_floorplan_early.log | sed 's/$$$$/ targets met/'
+
+# Hold the final layout to the same targets
+$(2)-check-final: $$($(1)_DIR)/6_final.odb
+	$$(call run_openroad,flow/check_floorplan.tcl,$(1),check_final,FLOW_ODB=$$($(1)_DIR)/6_final.odb FLOW_TARGETS=$$(TARGETS))
+	@grep -c "^PASS" $$($(1)_DIR)/check_final.log | sed 's/$$$$/ targets met/'
 
 $(2)-check: $(2)-place $(2)-check-floorplan
 
@@ -149,6 +197,7 @@ ifeq ($(strip $(hiz_partition_RTL)),)
 hiz_partition_RTL := $(shell tclsh flow/lib/rtl_files.tcl hiz_partition rtl)
 endif
 hiz_partition_MACROS :=
+hiz_partition_GDS :=
 hiz_partition_DAMAGE := tests/cases/damage_floorplan.tcl
 hiz_partition_DAMAGE_STAGE := 3_place
 $(eval $(call block_rules,hiz_partition,partition))
@@ -163,6 +212,7 @@ hiz_RTL := $(shell tclsh flow/lib/rtl_files.tcl hiz rtl)
 endif
 hiz_MACROS := $(addprefix $(BUILD)/hiz_partition/views/hiz_partition,.lef _ss.lib _ff.lib _tt.lib) \
 	$(wildcard views/droop_sensor*)
+hiz_GDS := $(BUILD)/hiz_partition/6_final.gds
 hiz_DAMAGE := tests/cases/damage_top_floorplan.tcl
 hiz_DAMAGE_STAGE := 2_floorplan
 ifneq ($(wildcard flow/hiz/setup.tcl),)

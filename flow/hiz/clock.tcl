@@ -21,3 +21,13 @@ set clock_sink_cluster_diameter 40
 # insertion delay, which the tree builder takes into account.
 set clock_macro_cluster_size 2
 set clock_macro_cluster_diameter 60
+
+# The top has no SRAM of its own
+set clocked_macros {}
+set macro_clock_pin clk
+
+# Repair after the tree
+# Setup and hold are repaired at the slow and fast corners together, with
+# the same hold margin as in the partition.
+set repair_corners {SS FF}
+set hold_margin 10

@@ -26,11 +26,18 @@ puts "clock: [llength $sram_clocks] macro clock pins taken off the tree"
 # Build the tree
 # Dummy loads are left out, because with two corners loaded the tree builder
 # picks them from the fast library, which has no physical cell (CTS-0118).
+# A block with hardened blocks or a sensor clusters their clock pins apart.
+set macro_options {}
+if {[info exists clock_macro_cluster_size]} {
+    lappend macro_options -macro_clustering_size $clock_macro_cluster_size \
+        -macro_clustering_max_diameter $clock_macro_cluster_diameter
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size $clock_sink_cluster_size \
-    -sink_clustering_max_diameter $clock_sink_cluster_diameter
+    -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+    {*}$macro_options
 set_propagated_clock [all_clocks]
 
 # Clock each SRAM from a buffer of its own beside its clock pin, fed like the

@@ -1,10 +1,12 @@
 # Partition views for the top
+# Written from the final database and its extracted parasitics, with the
+# built clock tree propagated, so that every arc holds the tree's latency.
 source flow/lib/common.tcl
 
 # Load one corner only, so every arc of the model is that corner's
 set corner $::env(FLOW_CORNER)
 set views_dir $build_dir/views
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 read_timing_libraries $corner
 
 # Drop the clock port's driving cell, which write_timing_model would count
@@ -17,9 +19,10 @@ set views_sdc $views_dir/${block}_views.sdc
 set channel [open $views_sdc w]
 puts -nonewline $channel $constraints
 close $channel
+set ::clock_tree_built 1
 read_sdc $views_sdc
-set_wire_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/6_final.spef
 
 # Write the timing model and, once, the abstract
 set corner_name [string tolower $corner]

@@ -1,0 +1,120 @@
+# ECO stage on the routed database
+# Times the routed database with its extracted parasitics at the slow and
+# fast corners in both modes. Where setup or hold misses, it repairs those
+# paths with sized cells and buffers, places the new cells, rips up the
+# wires of the nets whose pins changed, and routes them again. A database
+# that meets timing is passed on unchanged.
+source flow/lib/common.tcl
+source flow/lib/finish_kit.tcl
+source flow/$block/clock.tcl
+
+set source_stage 5_2_route
+read_db $build_dir/$source_stage.odb
+read_corner_libraries $repair_corners
+set ::clock_tree_built 1
+set_wire_parasitics
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# Worst setup and hold slack of one mode on the extracted parasitics
+proc mode_slacks {mode} {
+    global build_dir source_stage
+    read_mode_constraints $mode
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/$source_stage.spef
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set summary [open $build_dir/reports/eco_summary.txt w]
+set needed 0
+foreach mode {shift func} {
+    lassign [mode_slacks $mode] setup hold
+    puts $summary [format "before %s setup %.1f hold %.1f" $mode $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        set needed 1
+    }
+}
+# func stays loaded: it is the mode whose paths are repaired
+
+if {!$needed} {
+    puts $summary "eco: timing met on the routed database, passed on unchanged"
+    close $summary
+    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
+    exit
+}
+
+# Remember every net and its pins, so that the nets that change are known
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set before [net_pins]
+set before_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -hold -hold_margin $hold_margin
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "eco: hold slack [format %.1f $hold_slack] ps after round $round"
+    if {$hold_slack >= 0} {
+        break
+    }
+}
+
+# Place only the new and resized cells: the others are locked around
+# legalization and set back to placed after it
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        set name [$inst getName]
+        if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Rip up the wires of each net whose pins changed or moved
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [[ord::get_db_block] findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+puts $summary "eco: $changed nets changed"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter 64 -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name $build_dir/reports/eco_check.rpt
+close $summary
+write_db $build_dir/5_3_eco.odb

@@ -1,0 +1,32 @@
+# Final stage
+# Writes the final database, DEF and netlist before any extraction (which
+# drops the router's patches), then extracts parasitics and reports timing
+# in both modes at each corner, one corner a session, as sign-off times it.
+source flow/lib/common.tcl
+source flow/lib/finish_kit.tcl
+source flow/$block/clock.tcl
+
+read_db $build_dir/5_3_eco.odb
+global_connect
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+
+# The LEF files of this block, for the GDS stream
+set channel [open $build_dir/6_final.lefs w]
+puts $channel [file normalize $tech_lef]
+foreach vt $synth_vts {
+    puts $channel [file normalize [cell_lef $vt]]
+}
+foreach macro $macros {
+    puts $channel [file normalize [macro_lef $macro]]
+}
+close $channel
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_final.spef
+file delete -force $block.totCap
+
+report_area $build_dir/reports/final_area.txt
+report_vt_share $build_dir/reports/final_vt.txt

@@ -1,0 +1,76 @@
+# Global routing stage
+# Routes the clock-tree database globally, repairs slew, setup and hold on
+# global-route parasitics at the slow and fast corners together, and saves
+# the database and guides for detailed routing. Ideas are judged here: the
+# stage reports congestion and timing in both modes.
+source flow/lib/common.tcl
+source flow/$block/clock.tcl
+
+read_db $build_dir/4_cts.odb
+read_corner_libraries $repair_corners
+set ::clock_tree_built 1
+read_mode_constraints func
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# Capacity kept back on each layer for the router's own detours and the
+# pins of the dense cells; a block may set route_adjustments as
+# {LAYERS FRACTION ...} in flow/<block>/route.tcl.
+if {[file exists flow/$block/route.tcl]} {
+    source flow/$block/route.tcl
+}
+if {![info exists route_adjustments]} {
+    set route_adjustments [list $min_routing_layer-$max_routing_layer 0.25]
+}
+foreach {layers fraction} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $fraction
+}
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/grt_congestion.rpt
+
+# Repair on global-route parasitics
+# Each repair moves cells, so the routes are patched incrementally after it.
+estimate_parasitics -global_routing
+report_mode_timing func $build_dir/reports/grt_func_before.txt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -hold -hold_margin $hold_margin
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "grt: hold slack [format %.1f $hold_slack] ps after round $round"
+    if {$hold_slack >= $hold_margin - 0.5} {
+        break
+    }
+}
+global_route -start_incremental
+global_connect
+detailed_placement
+optimize_mirroring
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
+check_placement -verbose -report_file_name $build_dir/reports/grt_check.rpt
+
+# The kit's technology LEF has no antenna rules, so this finds nothing; it
+# runs so that a kit with rules would show them here.
+check_antennas -report_file $build_dir/reports/grt_antennas.rpt
+
+# Report
+estimate_parasitics -global_routing
+report_mode_timing func $build_dir/reports/grt_func.txt
+report_long_paths $build_dir/reports/grt_func_paths.txt 200
+report_area $build_dir/reports/grt_area.txt
+report_vt_share $build_dir/reports/grt_vt.txt
+write_guides $build_dir/5_1_grt.guide
+write_db $build_dir/5_1_grt.odb
+
+read_mode_constraints shift
+estimate_parasitics -global_routing
+report_mode_timing shift $build_dir/reports/grt_shift.txt
