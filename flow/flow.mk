@@ -4,6 +4,10 @@ THREADS ?= 8
 BUILD ?= build
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
+
+# The database that a block's views are written from: the final one, or the
+# placed one for CI, which stops the partition at placement
+VIEWS_FROM ?= 6_final
 OPENROAD ?= openroad
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -73,8 +77,8 @@ $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb FORCE
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_3_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
 
-$$($(1)_DIR)/stamps/views: $$($(1)_DIR)/6_final.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef $(FLOW_LIB) flow/lib/views.tcl $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+$$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$(VIEWS_FROM).odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/$(VIEWS_FROM).odb $$(wildcard $$($(1)_DIR)/$(VIEWS_FROM).spef) $(FLOW_LIB) flow/lib/views.tcl $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 	@test -n "$$($(1)_RTL)" || { echo "synthesis: no RTL files for $(1), see designs/$(1).json"; exit 1; }
@@ -119,21 +123,23 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 	@$(PYTHON_EXE) scripts/gds.py $(1) $$($(1)_DIR) $$($(1)_GDS) > $$($(1)_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $$($(1)_DIR)/6_gds.log; echo "run: GDS failed"; exit 1; }
 	@tail -1 $$($(1)_DIR)/6_gds.log
-	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_ss,FLOW_CORNER=SS)
-	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_ff,FLOW_CORNER=FF)
+	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_func_ss,FLOW_CORNER=SS FLOW_MODE=func)
+	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_func_ff,FLOW_CORNER=FF FLOW_MODE=func)
+	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_shift_ss,FLOW_CORNER=SS FLOW_MODE=shift)
+	$$(call run_openroad,flow/lib/final_timing.tcl,$(1),6_timing_shift_ff,FLOW_CORNER=FF FLOW_MODE=shift)
 	@for f in func_ss func_ff shift_ss shift_ff; do head -4 $$($(1)_DIR)/reports/final_$$$$f.txt | tr '\n' ' '; echo; done
 
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb ;
 
 $$($(1)_DIR)/views/$(1)_ss.lib: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
-	$$(call run_openroad,flow/lib/views.tcl,$(1),views/ss,FLOW_CORNER=SS)
+	$$(call run_openroad,flow/lib/views.tcl,$(1),views/ss,FLOW_CORNER=SS FLOW_VIEWS_STAGE=$(VIEWS_FROM))
 
 $$($(1)_DIR)/views/$(1)_ff.lib: $$($(1)_DIR)/views/$(1)_ss.lib
-	$$(call run_openroad,flow/lib/views.tcl,$(1),views/ff,FLOW_CORNER=FF)
+	$$(call run_openroad,flow/lib/views.tcl,$(1),views/ff,FLOW_CORNER=FF FLOW_VIEWS_STAGE=$(VIEWS_FROM))
 
 $$($(1)_DIR)/views/$(1)_tt.lib: $$($(1)_DIR)/views/$(1)_ff.lib
-	$$(call run_openroad,flow/lib/views.tcl,$(1),views/tt,FLOW_CORNER=TT)
+	$$(call run_openroad,flow/lib/views.tcl,$(1),views/tt,FLOW_CORNER=TT FLOW_VIEWS_STAGE=$(VIEWS_FROM))
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_ss.lib ;
 

@@ -63,11 +63,11 @@ flow_checks() {
     after partition_place partition_check make partition-check THREADS="$THREADS"
     after partition_place partition_check_bad make partition-check-bad THREADS="$THREADS"
     after partition_place partition_early signoff run signoff/hiz_partition.toml --early build/hiz_partition/3_place.odb --out build/signoff/ci_partition_early
-    after partition_place top_synth make top-synth THREADS="$THREADS"
+    after partition_place top_synth make top-synth THREADS="$THREADS" VIEWS_FROM=3_place
     after top_synth top_early signoff run signoff/hiz.toml --early build/hiz/1_synth.v --out build/signoff/ci_top_early
-    after top_synth top_floorplan make top-floorplan THREADS="$THREADS"
-    after top_floorplan top_check_floorplan make top-check-floorplan-early THREADS="$THREADS"
-    after top_floorplan top_check_bad make top-check-bad THREADS="$THREADS"
+    after top_synth top_floorplan make top-floorplan THREADS="$THREADS" VIEWS_FROM=3_place
+    after top_floorplan top_check_floorplan make top-check-floorplan-early THREADS="$THREADS" VIEWS_FROM=3_place
+    after top_floorplan top_check_bad make top-check-bad THREADS="$THREADS" VIEWS_FROM=3_place
 }
 
 function_checks &

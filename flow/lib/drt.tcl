@@ -12,7 +12,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 detailed_route -output_drc $build_dir/reports/drt_drc.rpt \
     -output_maze $build_dir/reports/drt_maze.log \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this finds nothing.

@@ -8,6 +8,10 @@ set stage $::env(FLOW_STAGE)
 read_db $build_dir/$stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+file delete -force $build_dir/$stage.spef
 write_spef $build_dir/$stage.spef
+if {![file exists $build_dir/$stage.spef]} {
+    error "extract: extraction wrote no SPEF"
+}
 file delete -force $block.totCap
 puts "extract: wrote $build_dir/$stage.spef"

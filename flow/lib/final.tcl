@@ -10,7 +10,16 @@ read_db $build_dir/5_3_eco.odb
 global_connect
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+# Leave taps, decaps and fillers out of the netlist: they have no function
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # The LEF files of this block, for the GDS stream
 set channel [open $build_dir/6_final.lefs w]
@@ -25,7 +34,11 @@ close $channel
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+file delete -force $build_dir/6_final.spef
 write_spef $build_dir/6_final.spef
+if {![file exists $build_dir/6_final.spef]} {
+    error "final: extraction wrote no SPEF"
+}
 file delete -force $block.totCap
 
 report_area $build_dir/reports/final_area.txt
