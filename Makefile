@@ -10,21 +10,29 @@ include flow/flow.mk
 # Protocol models
 include model/model.mk
 
-.PHONY: all ci signoff signoff-partition signoff-top
+# Own checks beside the sign-off command
+include flow/sim.mk
+include flow/checks.mk
 
-all: partition-views top-place
+.PHONY: all ci signoff signoff-partition signoff-top own-checks
+
+all: partition-final partition-views top-final
 
 ci:
 	bash scripts/ci.sh
 
-# Sign-off runs on the placed design until the routing stages exist
-signoff: signoff-partition signoff-top
+# Sign-off: both levels from the committed files to GDS, the command at each
+# level, then the project's own checks. Each run keeps its own folder.
+SIGNOFF_JOBS ?= 8
+signoff: signoff-partition signoff-top own-checks
 
-signoff-partition: partition-place
-	signoff run signoff/hiz_partition.toml
+signoff-partition: partition-final partition-views
+	signoff run signoff/hiz_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/hiz_partition
 
-signoff-top: top-place signoff-partition
-	signoff run signoff/hiz.toml
+signoff-top: top-final signoff-partition
+	signoff run signoff/hiz.toml -j $(SIGNOFF_JOBS) --out build/signoff/hiz
+
+own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing sensor-timing ir-share
 
 # Layout pictures of the placed levels, committed under runs/
 .PHONY: pictures

@@ -6,6 +6,10 @@ set mode $::env(FLOW_MODE)
 set name [string tolower $corner]
 read_db $build_dir/6_final.odb
 read_timing_libraries $corner
+
+# Read the parasitics before the constraints too, so that the register that
+# the port budgets count from is picked with the wires in
+read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_mode_constraints $mode
 set_propagated_clock [all_clocks]

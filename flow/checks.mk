@@ -1,0 +1,70 @@
+# Own checks beside sign-off
+
+BUILD ?= build
+PYTHON_EXE ?= python3
+FLAT_DIR := $(BUILD)/flat
+FLAT_JOBS ?= 4
+
+# Final netlists and parasitics of both levels
+TOP_NETLIST ?= $(BUILD)/hiz/6_final.v
+TOP_SPEF ?= $(BUILD)/hiz/6_final.spef
+PARTITION_NETLIST ?= $(BUILD)/hiz_partition/6_final.v
+PARTITION_SPEF ?= $(BUILD)/hiz_partition/6_final.spef
+FLAT_INPUTS = --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --partition-netlist $(PARTITION_NETLIST)
+TOP_INPUTS = --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF)
+
+.PHONY: flat-timing flat-timing-bad sensor-timing sensor-timing-bad ir-share ir-share-bad
+
+# Time both levels flat, from the final netlists and parasitics
+flat-timing:
+	$(PYTHON_EXE) scripts/flat_timing.py --out $(FLAT_DIR) --jobs $(FLAT_JOBS) $(FLAT_INPUTS) --partition-spef $(PARTITION_SPEF)
+
+# Give every partition copy a SPEF without nets. The check must find the
+# drivers that have no parasitics.
+flat-timing-bad:
+	@echo "check: flat timing with tests/cases/partition_no_nets.spef, which must fail"
+	@if $(PYTHON_EXE) scripts/flat_timing.py --out $(FLAT_DIR)/bad --modes func --corners SS --jobs 1 $(FLAT_INPUTS) \
+		--partition-spef tests/cases/partition_no_nets.spef > $(FLAT_DIR)/bad.log 2>&1; then \
+		cat $(FLAT_DIR)/bad.log; echo "check: flat timing passed on a bad input"; exit 1; fi
+	@grep -q "^FAIL func_ss: [0-9]* drivers with loads have no parasitics" $(FLAT_DIR)/bad.log \
+		|| { cat $(FLAT_DIR)/bad.log; echo "check: flat timing failed for another reason"; exit 1; }
+	@grep "^FAIL" $(FLAT_DIR)/bad.log
+	@echo "check: flat timing failed on the bad input, as it must"
+
+# Time the sensor's pins in the top alone, and read the flat runs' results
+sensor-timing:
+	$(PYTHON_EXE) scripts/sensor_timing.py --out $(FLAT_DIR)/sensor --flat $(FLAT_DIR) --jobs 4 $(TOP_INPUTS)
+
+# Give the sensor a setup time on enable longer than the period
+sensor-timing-bad:
+	@mkdir -p $(FLAT_DIR)
+	@echo "check: sensor timing with tests/cases/droop_sensor_late_enable_ss.lib, which must fail"
+	@if $(PYTHON_EXE) scripts/sensor_timing.py --out $(FLAT_DIR)/sensor_bad --top-only --modes func --corners SS --jobs 1 $(TOP_INPUTS) \
+		--sensor-liberty tests/cases/droop_sensor_late_enable_ss.lib > $(FLAT_DIR)/sensor_bad.log 2>&1; then \
+		cat $(FLAT_DIR)/sensor_bad.log; echo "check: sensor timing passed on a bad input"; exit 1; fi
+	@grep -q "^FAIL top func_ss: setup slack .* at u_sensor/enable" $(FLAT_DIR)/sensor_bad.log \
+		|| { cat $(FLAT_DIR)/sensor_bad.log; echo "check: sensor timing failed for another reason"; exit 1; }
+	@grep "^FAIL" $(FLAT_DIR)/sensor_bad.log
+	@echo "check: sensor timing failed on the bad input, as it must"
+
+# Add up the drop of both levels from their sign-off reports
+ir-share:
+	$(PYTHON_EXE) scripts/ir_share.py
+
+# Show the drop check failing on hand-made reports: one over the VDD share,
+# one without a VDD_SNS figure
+ir-share-bad:
+	@mkdir -p $(FLAT_DIR)
+	@echo "check: IR share on tests/cases/ir_top.json, which must pass"
+	@$(PYTHON_EXE) scripts/ir_share.py --partition tests/cases/ir_partition.json --top tests/cases/ir_top.json
+	@echo "check: IR share on tests/cases/ir_top_over_budget.json, which must fail"
+	@if $(PYTHON_EXE) scripts/ir_share.py --partition tests/cases/ir_partition.json --top tests/cases/ir_top_over_budget.json \
+		> $(FLAT_DIR)/ir_bad.log 2>&1; then cat $(FLAT_DIR)/ir_bad.log; echo "check: IR share passed on a bad input"; exit 1; fi
+	@grep "^FAIL VDD: .* above 3%" $(FLAT_DIR)/ir_bad.log \
+		|| { cat $(FLAT_DIR)/ir_bad.log; echo "check: IR share failed for another reason"; exit 1; }
+	@echo "check: IR share on tests/cases/ir_top_no_sensor_drop.json, which must fail"
+	@if $(PYTHON_EXE) scripts/ir_share.py --partition tests/cases/ir_partition.json --top tests/cases/ir_top_no_sensor_drop.json \
+		> $(FLAT_DIR)/ir_missing.log 2>&1; then cat $(FLAT_DIR)/ir_missing.log; echo "check: IR share passed on a bad input"; exit 1; fi
+	@grep "^FAIL VDD_SNS: the hiz report gives no drop/VDD_SNS" $(FLAT_DIR)/ir_missing.log \
+		|| { cat $(FLAT_DIR)/ir_missing.log; echo "check: IR share failed for another reason"; exit 1; }
+	@echo "check: IR share failed on both bad inputs, as it must"
