@@ -122,7 +122,7 @@ Power grid
 Layer      Width (um)  Pitch (um)     Direction    Use
 =========  ==========  =============  ===========  ==========================================
 M1, M2     0.018       0.54           horizontal   rails along the rows
-M5         0.12        2.16 per pair  vertical     straps, VSS and VDD 0.072 um apart
+M5         0.12        10.8 per pair  vertical     straps, VSS and VDD 0.072 um apart
 M6         0.288       4.32 per pair  horizontal   straps, VSS and VDD 0.096 um apart, pins
 =========  ==========  =============  ===========  ==========================================
 
@@ -131,9 +131,17 @@ straps. The SRAM supply pins are M4 bars across the whole macro, so each SRAM ge
 straps of its own at the same pitch, which join the M4 bars below and the M6 straps
 above. The partition may drop 1% of VDD (6.3 mV at SS), and the top the other 2%.
 
-An estimate on the placed database, with OpenROAD's ``analyze_power_grid`` fed over
-all the M6 straps, gave a worst drop of 1.3 mV (0.21%) on VDD and 1.6 mV (0.25%) on
-VSS. Its power was 36.6 mW at SS from ``report_power`` with an input activity of 0.2,
+Each M5 strap reaches the M2 rails through a stack of vias at every rail it crosses,
+and those stacks take M3 and M4 tracks. The first grid had an M5 pair every 2.16 um,
+and detailed routing of the partition on it did not converge (68,321 violations at
+80% of the first pass, after 36 minutes). The pitch is now 10.8 um. The rails then
+carry the cell current at most 5.4 um to a strap. With about 1 uA per um of rail
+(36.6 mW over the core at 0.63 V) and the M1 and M2 rails in parallel at about
+28 ohm per um, that adds about 0.4 mV of drop, against the 6.3 mV allowed.
+
+An estimate on the placed database of the first grid, with OpenROAD's
+``analyze_power_grid`` fed over all the M6 straps, gave a worst drop of 1.3 mV
+(0.21%) on VDD and 1.6 mV (0.25%) on VSS. Its power was 36.6 mW at SS from ``report_power`` with an input activity of 0.2,
 no clock tree and the estimated wires, of which 11.4 mW is the four SRAMs' Liberty
 power. Sign-off's drop check, on the routed block with the workload's activity, is
 the one that counts.
@@ -342,10 +350,25 @@ because the platform gives those layers none.
 Clock
 ~~~~~
 
-The clock tree is built from LVT buffers on M4 to M7. The partitions' ``clk`` pins
-and the sensor's are macro sinks. The tree pairs the two partitions of each column,
-whose pins face each other across the band, and the partitions' timing views carry
-their own insertion delay. The settings are in ``flow/hiz/clock.tcl``.
+The clock tree is built from LVT buffers on M4 to M7, in three parts
+(``flow/hiz/clock.tcl`` and ``flow/hiz/clock_blocks.tcl``):
+
+- A binary trunk of BUFx16f buffers runs from a root beside the clock port to the
+  band's centre, its two halves and four taps, each a quarter of the band wide. Every
+  register, clock gate and the sensor hangs on the tap of its quarter, and the tree
+  builder buffers only the tap nets and the gated nets below them.
+- The partitions' ``clk`` pins are taken off the tree and fed from a buffer of their
+  own beside the clock port, whose wires along the band are buffered by
+  ``repair_clock_nets``.
+- The top's tree is then delayed at its root until its registers are clocked when the
+  partitions' registers are: the partitions' pin arrival plus the rising insertion
+  delay of the SS view.
+
+The stock tree, with the partitions and the sensor as macro sinks, balanced them and
+the clock gates against the registers with branches of up to 23 delay buffers. The
+trunk is not finished: the gated branches of the 256-register output queue entries
+still reach their registers about 350 ps after the free registers (``top_clock`` run
+record), and hold repair runs out of buffers on that skew.
 
 Scan
 ~~~~

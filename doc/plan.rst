@@ -101,3 +101,13 @@ setting is 0. The sensor's view carries no power, so its setting is the full 1.5
 At the top, each partition is a macro whose timing view carries no power. The sign-off
 tool loads each partition instance with the power of the partition's own run on the
 workload, which includes its four SRAMs, so the top's grid carries the whole load.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares this section. The first full pass took
+the partition through detailed routing with setup met at global routing (+0.9 ps at
+SS), and none of its reports called for a change of the RTL. The top's misses so far
+lie in its clock tree, not in its logic. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit message. Coverage (90%
+of lines and branches) runs in CI with the bench and the mutant check.

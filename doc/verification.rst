@@ -392,6 +392,44 @@ entry controls whose only effect is a table entry held longer than needed. The s
 move the followed word off the first table entry by at most three places, which does
 not reach entry 5.
 
+Checks beyond sign-off
+----------------------
+
+The sign-off command does not trace scan chains, start from an unknown state, time
+the two levels flat or add up the levels' drops. Short scripts of the project do
+that. Each is shown failing on a bad input in ``tests/cases``, through its ``-bad``
+target, which succeeds only when the check fails for the reason it was built for.
+
+==================  =====================================================  ===============================
+Target              Check                                                  Bad input
+==================  =====================================================  ===============================
+``scan-sim``        shifts 512 bits through every chain of the final       ``cut_scan_chain.py`` feeds one
+                    netlists (Verilator, ``scan_en`` high, ``rst_n``       flop's SI from its own QN
+                    high) and checks each chain's length and polarity
+                    against a trace of the netlist
+``reset-sim``       Icarus from an unknown state, ``rst_n`` low for 8      ``drop_sensor_reset.py`` drops
+                    edges, then 40 edges in which ``raster_ready``,        the reset of the sensor
+                    ``pixel_valid``, the credits and ``alarm_droop`` must  settings
+                    be known, on the RTL and the final netlists
+``flat-timing``     both levels' final netlists in ``sta``, each           ``partition_no_nets.spef``
+                    partition copy with its own SPEF, func and shift at
+                    SS and FF, boundary paths reported apart
+``sensor-timing``   every path to and from the sensor, top alone and       ``droop_sensor_late_enable_ss.lib``
+                    flat, in every mode at both corners
+``ir-share``        partition and top drop on VDD at most 3% together,     ``ir_top_over_budget.json`` and
+                    VDD_SNS at most 2%, from the sign-off reports          ``ir_top_no_sensor_drop.json``
+==================  =====================================================  ===============================
+
+The Icarus release on this machine cannot read some constructs of the RTL (a
+streaming concatenation and two others), so ``reset_sim.py`` has Yosys elaborate the
+RTL without optimization and runs Icarus on that netlist, in which unknowns spread at
+least as far as in the source. The kit ships Verilog models of the RVT cells only;
+``sim_cells.py`` renames them for the LVT and SLVT cells at run time and removes their
+timing blocks. For Verilator the flops, latches and clock gates become plain always
+blocks. On the placed netlists, before routing, the partition's chain held 3,702
+flops and the top's chains 4,254 or 4,255 (552 or 553 of the top's own), and both
+simulations passed. Their results on the final netlists are in the run records.
+
 Limits
 ------
 
@@ -402,7 +440,8 @@ Limits
 - The update edge of the sensor registers is only known to lie within 64 cycles of the
   packet's acceptance, and the bench does not require it to be the same for every
   packet.
-- ``scan_out`` is not checked, and scan shift is not exercised.
+- ``scan_out`` is not checked by the bench, and scan shift is exercised only by
+  ``scan-sim`` on the netlists, with ``rst_n`` held high.
 - The latency check is narrower than the interface specification. The bench cannot see
   when issue is stopped, so it accepts a longer latency only for a word taken at one of
   the last two edges before ``raster_ready`` falls. A word that waits in the ingress for

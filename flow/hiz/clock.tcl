@@ -14,16 +14,16 @@ set clock_routing_layers M4-M7
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
 
-# Macro clusters
-# Each partition's clk pin faces its partner across the band, 47 um away, so
-# the macro tree pairs the two partitions of a column. The sensor's clk pin
-# is a macro sink too. The partitions' timing views carry their own clock
-# insertion delay, which the tree builder takes into account.
-set clock_macro_cluster_size 2
-set clock_macro_cluster_diameter 60
+# Trunk
+# The trunk along the band and the partitions' own clock feed are built in
+# clock_blocks.tcl. With the stock tree, a level-2 buffer drove 86 fF of wire
+# along the band and the top's registers were clocked 350 to 1040 ps late.
 
-# The top has no SRAM of its own
-set clocked_macros {}
+# Macros on the registers' tree
+# The sensor's clock pin hangs on the registers' tree like an SRAM's, and the
+# partitions are clocked apart. With either left on the tree, the tree
+# builder balanced a macro tree against the registers with delay buffers.
+set clocked_macros {droop_sensor}
 set macro_clock_pin clk
 
 # Repair after the tree

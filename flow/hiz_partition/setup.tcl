@@ -25,7 +25,7 @@ set pin_margin 2.0
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.08}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
 
 # Routing
@@ -40,5 +40,5 @@ set scan_out_port scan_out
 set scan_band_um 10.0
 
 # Placement
-set place_density 0.65
+set place_density 0.55
 set max_fanout 24

@@ -23,21 +23,38 @@ foreach master $clocked_macros {
 }
 puts "clock: [llength $sram_clocks] macro clock pins taken off the tree"
 
+# A block with hardened blocks in it takes their clock pins off too, in
+# flow/<block>/clock_blocks.tcl, and clocks them after the tree is built
+if {[file exists flow/$block/clock_blocks.tcl]} {
+    source flow/$block/clock_blocks.tcl
+    take_block_clocks
+}
+
 # Build the tree
 # Dummy loads are left out, because with two corners loaded the tree builder
 # picks them from the fast library, which has no physical cell (CTS-0118).
-# A block with hardened blocks or a sensor clusters their clock pins apart.
+# A block with hardened blocks or a sensor clusters their clock pins apart,
+# and clock.tcl may add options of its own in clock_tree_options.
+if {![info exists clock_tree_options]} {
+    set clock_tree_options {}
+}
 set macro_options {}
 if {[info exists clock_macro_cluster_size]} {
     lappend macro_options -macro_clustering_size $clock_macro_cluster_size \
         -macro_clustering_max_diameter $clock_macro_cluster_diameter
+}
+# A block with a trunk of its own builds it in build_clock_trunk, which
+# returns the nets that the tree builder buffers below it
+set trunk_options {}
+if {[llength [info procs build_clock_trunk]]} {
+    lappend trunk_options -clk_nets [build_clock_trunk]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size $clock_sink_cluster_size \
     -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-    {*}$macro_options
+    {*}$macro_options {*}$clock_tree_options {*}$trunk_options
 set_propagated_clock [all_clocks]
 
 # Clock each SRAM from a buffer of its own beside its clock pin, fed like the
@@ -95,6 +112,11 @@ foreach iterm $sram_clocks {
     $buffer setPlacementStatus PLACED
     puts "clock: [[$iterm getInst] getName] on clkbuf_sram_$count, fed like [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
     incr count
+}
+if {[file exists flow/$block/clock_blocks.tcl]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    clock_blocks
 }
 global_connect
 

@@ -10,9 +10,17 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# A block may cap the router's passes in flow/<block>/detail_route.tcl
+if {[file exists flow/$block/detail_route.tcl]} {
+    source flow/$block/detail_route.tcl
+}
+if {![info exists detailed_route_iterations]} {
+    set detailed_route_iterations 64
+}
+
 detailed_route -output_drc $build_dir/reports/drt_drc.rpt \
     -output_maze $build_dir/reports/drt_maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $detailed_route_iterations -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this finds nothing.
 check_antennas -report_file $build_dir/reports/drt_antennas.rpt

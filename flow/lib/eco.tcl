@@ -8,6 +8,14 @@ source flow/lib/common.tcl
 source flow/lib/finish_kit.tcl
 source flow/$block/clock.tcl
 
+# The ECO's routing pass count: the block's own, or else a full run
+if {[file exists flow/$block/eco_route.tcl]} {
+    source flow/$block/eco_route.tcl
+}
+if {![info exists eco_route_iterations]} {
+    set eco_route_iterations 64
+}
+
 set source_stage 5_2_route
 read_db $build_dir/$source_stage.odb
 read_corner_libraries $repair_corners
@@ -105,7 +113,7 @@ dict for {name pins} $after {
 puts $summary "eco: $changed nets changed"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $eco_route_iterations -verbose 1
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_check.rpt

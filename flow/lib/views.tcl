@@ -2,7 +2,9 @@
 # Written from the final database and its extracted parasitics, with the
 # built clock tree propagated, so that every arc holds the tree's latency.
 # Views from the placed database (FLOW_VIEWS_STAGE=3_place) have ideal clocks
-# and wire estimates, and only serve the top's early stages in CI.
+# and wire estimates, and only serve the top's early stages in CI. Views from
+# the clock-tree database (4_cts) have the built tree with wire estimates, and
+# let the top start before the partition is routed.
 source flow/lib/common.tcl
 set stage $::env(FLOW_VIEWS_STAGE)
 
@@ -27,6 +29,12 @@ if {$stage eq "6_final"} {
     read_sdc $views_sdc
     set_propagated_clock [all_clocks]
     read_spef $build_dir/6_final.spef
+} elseif {$stage eq "4_cts"} {
+    set ::clock_tree_built 1
+    read_sdc $views_sdc
+    set_propagated_clock [all_clocks]
+    set_wire_parasitics
+    estimate_parasitics -placement
 } else {
     read_sdc $views_sdc
     set_wire_parasitics

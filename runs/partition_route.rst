@@ -1,0 +1,91 @@
+Partition routing
+=================
+
+First attempt: dense M5 grid
+----------------------------
+
+The first routing run took the clock-tree database of commit ``cd5fae6`` (placement
+density 0.65, M5 supply pairs every 2.16 um) through global routing with the
+platform's capacity adjustment of 0.25 on M2 to M6. Global routing still had
+overflow after 22 extra iterations of about 40 s each, and was stopped. A probe with
+three iterations and an adjustment of 0.10 routed with no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              413775        181015           43.75%             0 /  0 /  0
+   M3              516540        238222           46.12%             0 /  0 /  0
+   M4              397470        142739           35.91%             0 /  0 /  0
+   M5              391624        116763           29.82%             0 /  0 /  0
+   M6              331938         70354           21.19%             0 /  0 /  0
+
+With 0.10, the global-route stage repaired setup from -99.1 ps to +0.3 ps and hold
+to +10.0 ps, but after the incremental reroute it reported -44.8 ps (TNS -1,337 ps)
+and hold +5.2 ps at SS. The worst paths run from the query address of stage 0
+(``u_pipeline.s0_addr``) through the table match to ``u_pipeline.s1_pending``, 21 to
+24 levels.
+
+Detailed routing on that database did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 25024 violations.
+       elapsed time = 00:05:30, memory = 10523.88 (MB).
+       Completing 60% with 47780 violations.
+       elapsed time = 00:21:56, memory = 12832.97 (MB).
+       Completing 80% with 68321 violations.
+       elapsed time = 00:36:19, memory = 15265.17 (MB).
+
+It was stopped after 52 minutes, still in its first pass.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The layout picture of the placement (``hiz_partition_place.png``) shows the cells
+packed into a disc in the middle of the core at the placement density of 0.65, with
+the corners empty, while the average utilization is 50%. Each M5 supply strap also
+drops a stack of vias to the M2 rails at every rail it crosses, and with a pair of
+straps every 2.16 um those stacks cut the M3 and M4 tracks all over the core. The
+global router's capacity model counts the stacks only as blockages, so the 0.10
+adjustment hid them from it while the detailed router met them at every pin.
+
+Two changes went into the next run. The M5 pitch is now 10.8 um (the floorplan
+chapter gives the drop estimate), and the placement density is 0.55, near the
+utilization, so the placer spreads the cells over the core. A trial placement at
+0.55 alone, with the dense grid, still overflowed at an adjustment of 0.25, so the
+grid is the larger cause.
+
+Second run: sparse M5 grid
+--------------------------
+
+On the sparse grid, three rounds of global routing at the platform's 0.25 still left
+39 overflowing edges on M4 to M6, in single cells of the grid, while 0.15 left none,
+so the partition keeps 0.15 back on M2 to M6. The global-route stage then ended with
+no overflow and met setup at SS:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              405728        208186           51.31%             0 /  0 /  0
+   M3              523497        269534           51.49%             0 /  0 /  0
+   M4              406999        154486           37.96%             0 /  0 /  0
+   M5              438852        122405           27.89%             0 /  0 /  0
+   M6              293544         59314           20.21%             0 /  0 /  0
+
+   mode func        wns 0.9   tns 0.0   hold_wns 7.3
+   mode shift       wns 1513.2          hold_wns 7.3
+
+==========================  ==============  =================
+Figure                      Dense grid      Sparse grid
+==========================  ==============  =================
+M5 pitch (um)               2.16            10.8
+Placement density           0.65            0.55
+Placed WNS, func SS (ps)    -3.0            -3.8
+Clock tree WNS / hold (ps)  -5.3 / 7.5      +0.4 / 8.7
+Global route adjustment     0.10            0.15
+Global route overflow       0               0
+Global route WNS / TNS      -44.8 / -1,337  +0.9 / 0
+Global route hold (ps)      5.2             7.3
+Detailed route              stopped, 68k    see below
+==========================  ==============  =================

@@ -1,0 +1,106 @@
+Top clock tree
+==============
+
+These runs built the top's tree on the top placed with partition views written from
+the partition's clock-tree database (``make top-cts VIEWS_FROM=4_cts``), because the
+partition was still in detailed routing. The views give the partition's clock pin
+10.6 fF and a rising insertion delay of 204.6 to 287.9 ps at SS (123.0 to 175.7 ps
+at FF). No run got past hold repair, so the top has no routed database yet.
+
+First run: partitions on the tree
+---------------------------------
+
+The stock tree put the eight partition clock pins, the sensor and the 37 clock gates
+on a macro tree and balanced it against the 395 free registers with delay buffers.
+Hold repair then stopped at its buffer limit:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 46 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 395 sinks.
+   [INFO CTS-0036]  inserted 149 delay buffers
+   [INFO RSZ-0046] Found 3730 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -391.452 | -131845.141 | ...addr_q[3]$_DFF_P_/SI
+       final |       0 |    5581 |            0 |    +0.3% | -358.016 |  -69697.211 | ...addr_q[3]$_DFF_P_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The worst path runs along the scan chain between two registers of the return
+crossbar whose gated branches carried 9 and 23 delay buffers, clocked at 563 and
+1,025 ps.
+
+Second to fourth runs: partitions apart
+---------------------------------------
+
+``flow/hiz/clock_blocks.tcl`` now takes the partition clock pins off before the tree
+is built, feeds them from a buffer of their own beside the clock port, buffers its
+wires with ``repair_clock_nets``, and then delays the top's tree at its root until
+its registers are clocked about when the partitions' registers are. The sensor hangs
+on the registers' tree like an SRAM.
+
+=============================  ===========  ==========  =============  ===============
+Run                            Delay bufs   Partition   Partition      Top registers,
+                                            pins (ps)   registers (ps) mean (ps)
+=============================  ===========  ==========  =============  ===============
+partitions fed from the port   56           725 (max)   1,013          1,264
+fed from a buffer              56           316.3       604.3          685.1
+sensor on the tree             61           317.0       604.9          717.9
+``-no_insertion_delay``        0            331.6       619.5          598.5
+``-distance_between_buffers``  see below    317.3       605.2          666.5
+=============================  ===========  ==========  =============  ===============
+
+The partitions' side now lines up. Feeding them from the port net itself loaded the
+port with 600 um of wire (``clk (in)`` took up to 528 ps). The top's own tree is the
+problem. Its registers are clocked 350 to 1,040 ps after the port, with up to 690
+ps of skew, and hold repair at the end of the last run again stopped at its buffer
+limit after 5,562 buffers. The report of one register shows where the time goes:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        2   39.8  155.8  112.8  112.8 ^ clk (in)
+        2    9.2   29.6   58.4  171.2 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        6   85.8   28.1   35.9  274.8 ^ clkbuf_2_2_0_clk/Y (BUFx12_ASAP7_75t_L)
+        9   21.2   83.2  465.2  740.0 ^ clkbuf_leaf_27_clk/Y (BUFx8_ASAP7_75t_L)
+              1217.4  367.8  642.6 ^ u_sensor_interface.alarm_droop$_SDFF_PN0_/CLK
+
+A level-2 buffer drives 85.8 fF of wire to leaves spread along the 596 um band, and
+one register hangs straight on that net with a slew of 1,217 ps. The tree builder's
+clusters span the band's height (``clock_sink_cluster_diameter`` 40 um) but nothing
+bounds the wire between levels along the band. The tree's root also lies at the
+sinks' centre, 112.8 ps of port wire away from the pin.
+
+Fifth run: a trunk along the band
+---------------------------------
+
+``build_clock_trunk`` in ``clock_blocks.tcl`` now builds a binary trunk of BUFx16f
+buffers from a root beside the clock port to the band's centre, its halves and four
+taps a quarter of the band apart, hangs every sink on the tap of its quarter, and
+runs the tree builder only on the tap nets and the 37 gated nets
+(``-clk_nets``). The four taps now switch within 23 ps of each other (267 to 290 ps),
+and free registers are clocked at about 410 ps. The gated branches are the rest of
+the skew:
+
+.. code-block:: text
+
+     2   54.4   49.0  109.2  145.0 ^ clkbuf_trunk_centre/Y (BUFx16f_ASAP7_75t_L)
+     2   24.8   30.8   66.7  289.6 ^ clkbuf_trunk_tap_1/Y (BUFx16f_ASAP7_75t_L)
+     4   14.2   35.7   79.2  455.4 ^ clkbuf_leaf_4_clknet_clkbuf_trunk_tap_1/Y (BUFx8_ASAP7_75t_L)
+     1    8.9   72.6   61.5  516.9 ^ u_output_queue.gen_entry[6].u_entry_gate.u_icg/GCLK (ICGx2_ASAP7_75t_R)
+     7   53.7   27.0   36.4  599.8 ^ clkbuf_1_0_0_u_output_queue.gen_entry[6].entry_clk/Y (BUFx12_ASAP7_75t_L)
+    18   18.9   49.1  159.6  759.4 ^ clkbuf_leaf_3_u_output_queue.gen_entry[6].entry_clk/Y (BUFx8_ASAP7_75t_L)
+
+Each output-queue entry and each ingress buffer is one gate with 256 registers, so its
+branch has two more levels than a free register's, and the tree builder added no delay
+buffers to the free registers below the taps. The registers' arrivals then span 354 to
+766 ps, and hold repair began at -294.9 ps (TNS -92,515 ps) on scan paths between
+gated and free registers. The run was stopped there.
+
+Next
+----
+
+The trunk stays. What is left is to balance the gated branches against the free
+registers below each tap: hang each clock gate on the tap itself, ahead of the
+clusters, and give the free registers' clusters the two levels that the gates'
+branches have, or split each 256-register gate's branch over more leaves. The root
+delay in ``clock_blocks.tcl`` then lines the top's registers up with the
+partitions'. Until then the top has no clock tree, routing or GDS.
