@@ -95,12 +95,35 @@ buffers to the free registers below the taps. The registers' arrivals then span 
 766 ps, and hold repair began at -294.9 ps (TNS -92,515 ps) on scan paths between
 gated and free registers. The run was stopped there.
 
+Sixth run: gates on taps of their own, free taps delayed
+--------------------------------------------------------
+
+Each quarter now has two taps side by side: the clock gates hang straight on one,
+with no tree, and the free registers' tree hangs on the other, which
+``balance_free_taps`` delays until the two groups' mean arrivals agree. The partitions'
+registers land in the same place:
+
+.. code-block:: text
+
+   clock: 4028 gated registers at 610.1 ps, free registers at 428.2
+   clock: 7 delay buffers ahead of each free tap, gated at 606.8 ps, free at 609.8
+   clock: partition pins at 314.5 ps, their registers at 602.5, the top's at 607.1
+   [INFO RSZ-0046] Found 4548 endpoints with hold violations.
+           0 |  0 |    0 |  0 |  +0.0% | -288.882 | -133539.781 | u_output_queue.gen_entry[2].stored_word[130]$_DFF_P_/SI
+       final |  0 | 5557 |  0 |  +0.3% | -210.752 |  -46217.219 | u_output_queue.gen_entry[2].stored_word[5]$_DFF_P_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The means agree, but inside each gated branch the arrivals still spread by about 240
+ps. One gate's 256 registers are placed across much of the band, so its leaf nets are
+long (one BUFx8 leaf with 18.9 fF took 159.6 ps), and the scan chain, stitched by
+location, joins registers of different branches. The worst hold misses are on those
+SI pins.
+
 Next
 ----
 
-The trunk stays. What is left is to balance the gated branches against the free
-registers below each tap: hang each clock gate on the tap itself, ahead of the
-clusters, and give the free registers' clusters the two levels that the gates'
-branches have, or split each 256-register gate's branch over more leaves. The root
-delay in ``clock_blocks.tcl`` then lines the top's registers up with the
-partitions'. Until then the top has no clock tree, routing or GDS.
+The trunk, the partitions' feed and the balance of the means stay. What is left is the
+spread inside the gated branches: place each output-queue entry's and each ingress
+buffer's registers together (a region per gate), so that a gate's branch is short,
+and stitch the chain inside each branch before it moves to the next. Until then the
+top has no clock tree, routing or GDS.

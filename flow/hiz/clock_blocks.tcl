@@ -62,6 +62,87 @@ proc view_insertion_delay {liberty} {
     return $largest
 }
 
+# Registers behind the clock gates, found forward through the buffers
+proc gated_registers {} {
+    set gated [dict create]
+    set nets {}
+    foreach inst [block_instances ICG*] {
+        lappend nets [[$inst findITerm GCLK] getNet]
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                dict set gated [string map {\\ {}} [$inst getName]] 1
+            }
+        }
+    }
+    return $gated
+}
+
+# Mean clock arrival of the gated and of the free registers, in ps
+proc gated_and_free_latency {gated} {
+    set sums {0.0 0.0}
+    set counts {0 0}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set name [string map {\\ {}} [get_full_name [$pin instance]]]
+        set cell [get_property [$pin instance] ref_name]
+        if {![string match SDFH* $cell]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set side [expr {[dict exists $gated $name] ? 0 : 1}]
+        lset sums $side [expr {[lindex $sums $side] + $arrival}]
+        lset counts $side [expr {[lindex $counts $side] + 1}]
+    }
+    return [list [expr {[lindex $sums 0] / max([lindex $counts 0], 1)}] [expr {[lindex $sums 1] / max([lindex $counts 1], 1)}]]
+}
+
+proc balance_free_taps {} {
+    global trunk_taps root_delay_buffer
+    set design [ord::get_db_block]
+    set db [ord::get_db]
+    set gated [gated_registers]
+    lassign [gated_and_free_latency $gated] gated_latency free_latency
+    puts [format "clock: %d gated registers at %.1f ps, free registers at %.1f" [dict size $gated] $gated_latency $free_latency]
+    set stages 0
+    while {$free_latency < $gated_latency - 15.0 && $stages < 20} {
+        for {set index 0} {$index < $trunk_taps} {incr index} {
+            set tap [$design findInst clkbuf_trunk_tap_$index]
+            set input [$tap findITerm A]
+            set net [$input getNet]
+            set buffer [odb::dbInst_create $design [$db findMaster $root_delay_buffer] clkbuf_tap_delay_${index}_$stages]
+            set delayed [odb::dbNet_create $design clknet_tap_delay_${index}_$stages]
+            $delayed setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            $input disconnect
+            $input connect $delayed
+            lassign [$tap getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        incr stages
+        estimate_parasitics -placement
+        lassign [gated_and_free_latency $gated] gated_latency free_latency
+    }
+    puts [format "clock: %d delay buffers ahead of each free tap, gated at %.1f ps, free at %.1f" $stages $gated_latency $free_latency]
+}
+
 proc clock_blocks {} {
     global block_clock_iterms block_clock_buffer root_delay_buffer block_clock_master block_clock_pin
     set design [ord::get_db_block]
@@ -104,6 +185,9 @@ proc clock_blocks {} {
     estimate_parasitics -placement
     repair_clock_nets
     estimate_parasitics -placement
+
+    # Delay the free registers' taps to the gated registers
+    balance_free_taps
 
     # Delay the top's tree at its root to the partitions' registers
     set pin_arrival 0.0
@@ -187,16 +271,24 @@ proc build_clock_trunk {} {
         set half_net [trunk_stage clkbuf_trunk_half_$half $trunk_buffer [expr {$width * (1 + 2 * $half) / 4}] $middle_y $centre_net]
         foreach quarter {0 1} {
             set index [expr {2 * $half + $quarter}]
-            lappend taps [trunk_stage clkbuf_trunk_tap_$index $trunk_buffer [expr {$width * (1 + 2 * $index) / 8}] $middle_y $half_net]
+            set x [expr {$width * (1 + 2 * $index) / 8}]
+            lappend taps [trunk_stage clkbuf_trunk_tap_$index $trunk_buffer $x $middle_y $half_net]
+            lappend gate_taps [trunk_stage clkbuf_trunk_gate_$index $trunk_buffer $x $middle_y $half_net]
         }
     }
 
     # Hang each sink on the tap of its quarter
+    # Clock gates hang straight on a tap of their own, with no tree, because
+    # their branches are two levels deeper than a free register's.
     foreach sink $sinks {
         lassign $sink iterm x
         set index [expr {min($trunk_taps - 1, int($x * $trunk_taps / $width))}]
         $iterm disconnect
-        $iterm connect [lindex $taps $index]
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            $iterm connect [lindex $gate_taps $index]
+        } else {
+            $iterm connect [lindex $taps $index]
+        }
     }
     puts "clock: trunk to $trunk_taps taps, [llength $sinks] sinks moved off the port's net"
 
