@@ -87,5 +87,36 @@ Global route adjustment     0.10            0.15
 Global route overflow       0               0
 Global route WNS / TNS      -44.8 / -1,337  +0.9 / 0
 Global route hold (ps)      5.2             7.3
-Detailed route              stopped, 68k    see below
+Detailed route, pass 1      stopped, 68k    39,592 (33 min)
+Detailed route, pass 2      not run         21,090 (70 min)
 ==========================  ==============  =================
+
+Detailed routing on the sparse grid
+-----------------------------------
+
+The first pass ended with fewer violations than the dense grid's, but still tens of
+thousands, mostly end-of-line keep-out, shorts and spacing on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 39592.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    734      0    702      0     66      0
+   EOL                  0   1984      0   1206      0    562      0    139      0      6
+   Metal Spacing      196   1257      0   2669      0   1077      0    479      0     39
+   Recheck              3   1357      0    951      0    414      0    112      0     10
+   Short                0   4783    336   2233     41   1149     56    486      9     58
+   eolKeepOut           0   8754      0   3955      0   3013      0    720      0     36
+
+The second pass took 70 minutes at 12 threads and left 21,090. The run then stopped
+before it wrote its database: the filler step had RVT fillers only and failed on the
+first LVT row (``DPL-0050 No fillers found for LVTN``), so that routing was lost. The
+fill now lists every flavor, the stage saves the routed database before the fill,
+and the routing stage was run again with one pass, to reach a GDS within the session.
+
+The violation count is the real problem, and its cause is not settled yet. Global
+routing saw M2 and M3 at only 51% of their tracks, so the violations come from what
+its capacity model leaves out: pin access on M1 and M2 between the M2 rails, and the
+local density of the placement. The next runs to try are a cell padding of one site
+in placement, the platform's 0.25 adjustment with more global-routing iterations, and
+a look at where the markers in ``reports/drt_drc.rpt`` cluster.

@@ -22,6 +22,9 @@ detailed_route -output_drc $build_dir/reports/drt_drc.rpt \
     -output_maze $build_dir/reports/drt_maze.log \
     -droute_end_iter $detailed_route_iterations -verbose 1
 
+# Keep the routing before the fill, which a later failure would lose
+write_db $build_dir/5_2_route_unfilled.odb
+
 # The kit's technology LEF has no antenna rules, so this finds nothing.
 check_antennas -report_file $build_dir/reports/drt_antennas.rpt
 

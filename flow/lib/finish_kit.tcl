@@ -1,9 +1,15 @@
 # ASAP7 kit files for the routing and finishing stages
 # Kept apart from kit.tcl, which the earlier stages hash.
 
-# Filler cells after detailed routing, as the platform lists them, in the
-# RVT flavor, the kit's highest threshold: decaps first, then plain fill
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells after detailed routing, as the platform lists them, in every
+# threshold voltage flavor, because the filler must match the implant of the
+# cells beside it (DPL-0050): decaps first, then plain fill
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
 
 # Extraction rules for the routed layout
 set rcx_rules $platform_dir/rcx_patterns.rules
