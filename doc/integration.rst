@@ -51,6 +51,9 @@ Hand-off views
 --------------
 
 The partition's abstract LEF and its SS, TT and FF timing models are built by
-``make partition-views`` from the placed partition, and the sensor's views are in
-``views/``. The routed GDS, netlists, SPEF and the top's own views are not built yet,
-so this hand-off is not complete and is not signed off.
+``make partition-views`` from the partition's final database with its extracted
+parasitics, one corner in each OpenROAD session and without a driving cell on the
+clock port, and ``make partition-final`` streams its GDS. The sensor's views are in
+``views/``. The top has no clock tree, routing or GDS yet, and the partition's
+routing still has router violations, so this hand-off is not complete and is not
+signed off. ``signoff/pending`` lists every open check.

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is func at SS with ideal clocks
-unless the row says otherwise. Overflow and DRC count come from routing, which no run
-has reached yet.
+Each row is one run that decided something. Timing is func at SS, with ideal clocks
+before the clock tree and propagated after it, unless the row says otherwise.
+Overflow is global routing's, and DRC is the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +74,58 @@ has reached yet.
      - 
      - 
      - ``function_checks.rst``
+   * - dense M5 grid
+     - ``cd5fae6``
+     - partition
+     - detailed route (stopped)
+     - -44.8 (global route)
+     - -1,337
+     - 5.2
+     - 0 at 0.10
+     - 68,321 at 80% of pass 1
+     - 5,369
+     - ``partition_route.rst``
+   * - sparse M5 grid
+     - ``8f6c9b9``
+     - partition
+     - global route
+     - +0.9
+     - 0
+     - 7.3
+     - 0 at 0.15
+     - 
+     - 5,369
+     - ``partition_route.rst``
+   * - sparse grid, two passes
+     - ``8f6c9b9``
+     - partition
+     - detailed route (lost in the fill)
+     - 
+     - 
+     - 
+     - 0 at 0.15
+     - 21,090
+     - 
+     - ``partition_route.rst``
+   * - top stock tree
+     - ``8f6c9b9``
+     - top
+     - clock tree (hold repair stopped)
+     - 
+     - 
+     - -391.5
+     - 
+     - 
+     - 
+     - ``top_clock.rst``
+   * - top trunk, balanced means
+     - ``a18510d``
+     - top
+     - clock tree (hold repair stopped)
+     - 
+     - 
+     - -288.9
+     - 
+     - 
+     - 
+     - ``top_clock.rst``

@@ -8,34 +8,38 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size, and
-the testbench, coverage and mutant checks pass. Clock trees at the top, routing, GDS,
-extraction and the full sign-off run have not been done yet (see Open items).
+**Status: not signed off.** The partition is routed globally with setup met at SS
+and is in detailed routing, which leaves tens of thousands of router violations after
+its first pass (`runs/partition_route.rst`); it has no GDS on record yet. The top stops at its clock tree: its
+gated branches still spread by about 240 ps, and hold repair runs out of buffers
+(`runs/top_clock.rst`). The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_partition_place.png" width="360" alt="hiz_partition after placement">
 <img src="runs/hiz_place.png" width="420" alt="hiz after placement">
 
-*Left: one partition after placement, SRAMs at the west and east edges. Right: the top
-after placement, with the eight partitions around the central band.*
+*Left: one partition after placement on the sparse M5 grid, SRAMs at the west and east
+edges. Right: the top after placement, with the eight partitions around the central
+band.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition placed WNS -3.0 ps, TNS -11.7 ps | `runs/partition_place.rst`, commit 0798181 |
-| | | top placed WNS +5.5 ps, TNS 0 (partition timing views, estimate) | `runs/top_place.rst`, commit 6f7b78e |
-| Throughput | 256 pixels tested per cycle | 256.00 | bench `+test=workload`, commit 8375a02 |
-| Query latency | at most 11 cycles | 9 | bench `+test=workload`, commit 8375a02 |
-| Partition utilization | 53% | 48.9% placed; outline sized for 53% after tree and repair | `runs/partition_place.rst` |
+| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition at global route: WNS +0.9 ps, TNS 0, hold +7.3 ps (estimated parasitics) | `runs/partition_route.rst`, commit 8f6c9b9 |
+| | | top: no clock tree yet; placed WNS +3.4 ps (views of the partition's clock-tree database, estimate) | `runs/top_clock.rst` |
+| Throughput | 256 pixels tested per cycle | 256 | `signoff run signoff/hiz.toml`, goals, commit a18510d |
+| Query latency | at most 11 cycles | 9 | same |
+| Partition utilization | 53% | 50.8% at global route (cells, taps and SRAMs over the core) | `runs/partition_route.rst` |
 | Partition aspect | within 1.3:1 | 1.18 (139.32 x 118.26 um) | `runs/partition_place.rst` |
 | Top aspect | about 2:1 | 2.00 (596.16 x 298.08 um) | `runs/top_place.rst` |
 | Channels between partitions | at most 12 um | 9.288 um | `runs/top_place.rst` |
-| SLVT share | at most 28% of cells | partition 15.1%, top 11.0% | both placement records |
-| Partition size | about 21,000 cells planned | 40,963 at synthesis (`UPDATE_ENTRIES` = 32) | `runs/partition_table_size.rst` |
-| Top own logic | about 16,000 cells planned | 13,288 at synthesis, 15,216 placed | `runs/top_place.rst` |
-| Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | not run by sign-off | |
-| Sensor interface | every mode, both corners | not run (needs the clock tree) | |
-| Sign-off | SIGNOFF PASS at both levels | not reached | |
+| SLVT share | at most 28% of cells | partition 14.5% at global route, top 11.0% placed | `runs/partition_route.rst`, `runs/top_place.rst` |
+| Partition size | about 21,000 cells planned | 40,963 at synthesis (`UPDATE_ENTRIES` = 32), 43,696 at global route | `runs/partition_table_size.rst` |
+| Top own logic | about 16,000 cells planned | 13,279 at synthesis | `signoff run signoff/hiz.toml`, size |
+| Detailed routing | no violation | partition: 39,592 after the first pass, 21,090 after the second (commit 8f6c9b9) | `runs/partition_route.rst` |
+| Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | not run (needs both levels' sign-off runs) | |
+| Sensor interface | every mode, both corners | not run (needs the top's final netlist) | |
+| Sign-off | SIGNOFF PASS at both levels | not reached; top: 7 checks pass, 24 fail for want of a layout (`signoff/pending`) | commit a18510d |
 
 ## Building and testing
 
@@ -43,17 +47,22 @@ The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-o
 tool's lock, design, bench, coverage and mutant checks, places the partition and checks
 its constraints and floorplan targets, and runs the early sign-off checks on both
 levels, and checks the top's floorplan targets. It ends with a line `N passed,
-N failed`. On this machine it took 18.6 minutes from a clean clone of commit 1bfb520
-(11 passed, 0 failed), with the function checks and the flow running side by side.
+N failed`. A clean clone of commit a18510d ran it with `THREADS=4 SIGNOFF_JOBS=3` beside a routing run and an empty home folder, and gave 11 passed, 0 failed in 29.3 minutes; with the default 8 threads and 6 sign-off jobs on an idle machine it took 18.6 minutes at commit 1bfb520.
 
 | Command | Result |
 |---|---|
-| `make partition-place` | partition synthesis, floorplan and placement in `build/hiz_partition` |
-| `make partition-views` | abstract LEF and SS and FF timing models of the placed partition |
-| `make top-place` | top synthesis, floorplan and placement in `build/hiz` |
+| `make partition-final` | the partition through synthesis, placement, clock tree, routing, ECO, extraction and GDS in `build/hiz_partition` |
+| `make partition-views` | the partition's abstract LEF and SS, FF and TT timing models, from the final database |
+| `make top-final` | the top through the same stages in `build/hiz` (stops at its clock tree today) |
+| `make signoff` | both levels from the committed files to GDS, `signoff run` at each, then the project's own checks (hours; outside CI) |
+| `make scan-sim`, `make reset-sim` | scan flush through every chain, and the four-state reset simulation, on the final netlists |
+| `make flat-timing`, `make sensor-timing`, `make ir-share` | flat timing of both levels, the sensor interface in every mode and corner, and the shared IR drop |
 | `make model` | the Murphi models of the protocol and of the partition pipeline (outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `make ci` | the CI checks |
+
+Each own check has a `-bad` target that runs it on a broken input from `tests/cases`
+and succeeds only when the check fails.
 
 The project needs these tools, installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus
@@ -66,23 +75,31 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench, reference model and depth-unit model |
+| `tb/` | the self-checking testbench, reference model and depth-unit model; `tb/sim/` the scan and reset benches |
 | `model/` | the Murphi models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library (`flow/lib`), block settings, floorplans, power grids and clock settings (`flow/hiz_partition`, `flow/hiz`), and `flow/flow.mk` |
+| `flow/` | the Tcl flow library (`flow/lib`), block settings, floorplans, power grids, clock and routing settings (`flow/hiz_partition`, `flow/hiz`), and the make rules |
+| `scripts/` | GDS stream, layout pictures, and the project's own checks |
 | `views/` | the sensor's LEF, Liberty and model |
-| `designs/`, `signoff/` | the design descriptions and sign-off configurations, with the specification's limits |
+| `designs/`, `signoff/` | the design descriptions and sign-off configurations, with the specification's limits, and `signoff/pending` |
 | `doc/` | the plan and specification, starting at `doc/plan.rst` |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/cases/` | inputs that the project's own checks are shown failing on |
 
 ## Open items
 
-- Clock tree, routing, GDS, extraction and views from the routed partition. A trial
-  clock tree of the partition exists (`make partition-cts`).
-- The full `signoff run` at both levels, including timing with extracted parasitics,
-  power, IR drop, DRC and LVS, and flat timing across both levels.
-- The project's own scripts for scan shift simulation, a four-state reset simulation,
-  flat timing and the sensor interface at both corners.
+- The top's clock tree: the trunk, the partitions' own feed and the balance of the
+  mean arrivals are in, but each clock gate's 256 registers are spread over the band,
+  so arrivals inside a gated branch spread by about 240 ps and hold repair stops at its
+  buffer limit (`runs/top_clock.rst`). The top has no routing, GDS or layout sign-off
+  yet, and so flat timing, the sensor interface timing, the top's scan and reset
+  simulations on its final netlist and the shared IR drop have not run.
+- The partition's detailed routing leaves tens of thousands of router violations
+  after its first passes (`runs/partition_route.rst`); the cause is not settled.
+- The partition's whole `signoff run` has not run on a routed database; its lock,
+  size, design, bench and coverage checks pass. Every open check is listed in
+  `signoff/pending` with its figure and cause.
 - The partition is about twice the planned cell count, so its outline is 139.32 x
   118.26 um instead of about 115 x 95 um.
+- The mutant check passes at its bar: 26 of 30 and 18 of 20. The survivors are in
+  the partitions' bank engines, table entries and pipeline reset.
