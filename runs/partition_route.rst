@@ -120,3 +120,44 @@ its capacity model leaves out: pin access on M1 and M2 between the M2 rails, and
 local density of the placement. The next runs to try are a cell padding of one site
 in placement, the platform's 0.25 adjustment with more global-routing iterations, and
 a look at where the markers in ``reports/drt_drc.rpt`` cluster.
+
+Final database and GDS
+----------------------
+
+The one-pass routing run (``make partition-route`` at commit ``34fd971``, 14 threads,
+2,437 s, 19.7 GB) ended with 33,114 markers in ``reports/drt_drc.rpt`` (the router's
+own count was 39,592). The ECO stage then extracted the routed database and found
+setup missed by 115.7 ps at SS, but its repair stopped:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -115.685 | -2882.8 | -5788.6 | 264 | g_bank\[3\].u_bank.u_sram.u_ram/wd_in[33]
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout6233/Y' and
+   net 'net6232' at grid (62415, 53865): found route to 1 pins, expected 24
+
+The router's violations leave nets whose wires no longer match their global routes,
+which the incremental repair cannot rebuild. To reach a GDS, the final stage and the
+GDS stream were run by hand on the routed database without the ECO
+(``5_3_eco.odb`` copied from ``5_2_route.odb``), so ``6_final.gds`` exists but the make
+chain does not yet produce it. Timing on the extracted parasitics, one corner and
+mode a session:
+
+========  ==========  =========  ==========
+Mode      Corner      WNS (ps)   Hold (ps)
+========  ==========  =========  ==========
+func      SS          -115.7     +24.4
+func      FF          +320.4     +5.1
+shift     SS          +1,509.8   +24.4
+shift     FF          +1,957.0   +5.1
+========  ==========  =========  ==========
+
+TNS at func SS is -5,788.6 ps over 264 endpoints. The worst paths run from the bank
+engine's ``op_select`` into the write data of bank 3's SRAM (13 levels, 1,336 ps of
+arrival) and from the table's ``incoming_addr`` to ``applying_old`` (-76.5 ps); at
+global route both groups met. The area report of the final stage counts the filler and
+decap cells (110,928 instances), so the cell area of record stays the global-route
+figure (5,368.7 um2 of cells, 50.8% with taps and SRAMs). The layout picture of the
+routed partition is ``hiz_partition_route.png``.
+
+Not run on this database: the sign-off command's layout, timing, decks and logic
+checks, the scan flush, and the views for the top.

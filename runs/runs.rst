@@ -129,3 +129,14 @@ Overflow is global routing's, and DRC is the detailed router's violation count.
      - 
      - 
      - ``top_clock.rst``
+   * - one pass, no ECO
+     - ``34fd971``
+     - partition
+     - GDS (final by hand, ECO failed)
+     - -115.7
+     - -5,788.6
+     - 5.1 (FF)
+     - 0 at 0.15
+     - 33,114
+     - 5,369 (global route)
+     - ``partition_route.rst``

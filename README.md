@@ -8,24 +8,27 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** The partition is routed globally with setup met at SS
-and is in detailed routing, which leaves tens of thousands of router violations after
-its first pass (`runs/partition_route.rst`); it has no GDS on record yet. The top stops at its clock tree: its
+**Status: not signed off.** The partition has a GDS from one detailed routing pass,
+with 33,114 router violations left and setup missed by 115.7 ps at SS after
+extraction; the ECO stage could not repair it, so the final stage was run by hand
+(`runs/partition_route.rst`). The top stops at its clock tree: its
 gated branches still spread by about 240 ps, and hold repair runs out of buffers
 (`runs/top_clock.rst`). The RTL is frozen (design plan, RTL freeze).
 
+<img src="runs/hiz_partition_route.png" width="360" alt="hiz_partition after routing">
 <img src="runs/hiz_partition_place.png" width="360" alt="hiz_partition after placement">
 <img src="runs/hiz_place.png" width="420" alt="hiz after placement">
 
-*Left: one partition after placement on the sparse M5 grid, SRAMs at the west and east
-edges. Right: the top after placement, with the eight partitions around the central
-band.*
+*One partition after routing and after placement on the sparse M5 grid, SRAMs at the
+west and east edges, and the top after placement, with the eight partitions around the
+central band.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition at global route: WNS +0.9 ps, TNS 0, hold +7.3 ps (estimated parasitics) | `runs/partition_route.rst`, commit 8f6c9b9 |
+| | | partition routed and extracted, func SS: WNS -115.7 ps, TNS -5,788.6 ps; hold +24.4 ps SS, +5.1 ps FF | `runs/partition_route.rst`, commit 34fd971 |
 | | | top: no clock tree yet; placed WNS +3.4 ps (views of the partition's clock-tree database, estimate) | `runs/top_clock.rst` |
 | Throughput | 256 pixels tested per cycle | 256 | `signoff run signoff/hiz.toml`, goals, commit a18510d |
 | Query latency | at most 11 cycles | 9 | same |
@@ -36,7 +39,7 @@ band.*
 | SLVT share | at most 28% of cells | partition 14.5% at global route, top 11.0% placed | `runs/partition_route.rst`, `runs/top_place.rst` |
 | Partition size | about 21,000 cells planned | 40,963 at synthesis (`UPDATE_ENTRIES` = 32), 43,696 at global route | `runs/partition_table_size.rst` |
 | Top own logic | about 16,000 cells planned | 13,279 at synthesis | `signoff run signoff/hiz.toml`, size |
-| Detailed routing | no violation | partition: 39,592 after the first pass, 21,090 after the second (commit 8f6c9b9) | `runs/partition_route.rst` |
+| Detailed routing | no violation | partition: 33,114 markers after one pass (commit 34fd971); 21,090 after a second pass in a lost run | `runs/partition_route.rst` |
 | Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | not run (needs both levels' sign-off runs) | |
 | Sensor interface | every mode, both corners | not run (needs the top's final netlist) | |
 | Sign-off | SIGNOFF PASS at both levels | not reached; top: 7 checks pass, 24 fail for want of a layout (`signoff/pending`) | commit a18510d |
@@ -95,7 +98,9 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   yet, and so flat timing, the sensor interface timing, the top's scan and reset
   simulations on its final netlist and the shared IR drop have not run.
 - The partition's detailed routing leaves tens of thousands of router violations
-  after its first passes (`runs/partition_route.rst`); the cause is not settled.
+  after its first passes, and its ECO stage stops (RSZ-0074) on the extracted setup
+  miss of 115.7 ps, so its GDS was made by hand from the routed database
+  (`runs/partition_route.rst`); the cause of the violations is not settled.
 - The partition's whole `signoff run` has not run on a routed database; its lock,
   size, design, bench and coverage checks pass. Every open check is listed in
   `signoff/pending` with its figure and cause.
