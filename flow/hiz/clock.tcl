@@ -31,3 +31,9 @@ set macro_clock_pin clk
 # the same hold margin as in the partition.
 set repair_corners {SS FF}
 set hold_margin 10
+
+# The top's scan chains run between registers of different branches, and
+# about 3,500 shift paths miss hold by up to 85 ps at FF before repair. The
+# first round stopped at repair_timing's default buffer limit (RSZ-0060)
+# after 5,639 buffers, with 42 ps still to go.
+set hold_buffer_percent 60

@@ -112,6 +112,112 @@ proc gated_and_free_latency {gated} {
     return [list [expr {[lindex $sums 0] / max([lindex $counts 0], 1)}] [expr {[lindex $sums 1] / max([lindex $counts 1], 1)}]]
 }
 
+# Registers behind each clock gate, found forward through the buffers
+proc registers_of_gate {inst} {
+    set registers {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$sink findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                lappend registers [string map {\\ {}} [$sink getName]]
+            }
+        }
+    }
+    return $registers
+}
+
+# Mean clock arrival at a list of clock pins, in ps
+proc mean_register_latency {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Balance the gated branches against each other
+# The tree builder gives each gated net a tree of its own and balances none
+# against another: on the placed top of run a18510d the skid buffer's gate,
+# whose 256 registers span the band's width, clocked them 280 ps after a
+# crossbar gate's 47 (SS), which missed hold by 116 ps at FF on scan paths
+# between them. Each gate whose registers are clocked more than 15 ps before
+# the latest branch gets delay buffers ahead of its clock pin, one round at
+# a time, up to 12.
+proc balance_gated_branches {} {
+    global root_delay_buffer
+    set design [ord::get_db_block]
+    set db [ord::get_db]
+    set branches [dict create]
+    foreach inst [block_instances ICG*] {
+        set pins {}
+        foreach name [registers_of_gate $inst] {
+            set pin [get_pins -quiet "$name/CLK"]
+            if {$pin eq ""} {
+                error "clock: no clock pin found for $name behind [$inst getName]"
+            }
+            lappend pins $pin
+        }
+        if {[llength $pins]} {
+            dict set branches [$inst getName] [list $inst $pins]
+        }
+    }
+    for {set round 0} {$round <= 12} {incr round} {
+        set means [dict create]
+        set target 0.0
+        dict for {name branch} $branches {
+            set mean [mean_register_latency [lindex $branch 1]]
+            dict set means $name $mean
+            set target [expr {max($target, $mean)}]
+        }
+        set early {}
+        dict for {name mean} $means {
+            if {$mean < $target - 15.0} {
+                lappend early $name
+            }
+        }
+        set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+        puts [format "clock: round %d, %d gated branches, latest at %.1f ps, spread %.1f, %d to delay" \
+            $round [dict size $branches] $target $spread [llength $early]]
+        if {![llength $early] || $round == 12} {
+            break
+        }
+        foreach name $early {
+            set inst [lindex [dict get $branches $name] 0]
+            set input [$inst findITerm CLK]
+            set net [$input getNet]
+            set buffer [odb::dbInst_create $design [$db findMaster $root_delay_buffer] clkbuf_gate_delay_[$inst getId]_$round]
+            set delayed [odb::dbNet_create $design clknet_gate_delay_[$inst getId]_$round]
+            $delayed setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            $input disconnect
+            $input connect $delayed
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        estimate_parasitics -placement
+    }
+}
+
 proc balance_free_taps {} {
     global trunk_taps root_delay_buffer
     set design [ord::get_db_block]
@@ -175,8 +281,26 @@ proc clock_blocks {} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation $port_x $port_y
     $buffer setPlacementStatus PLACED
+    # Each partition's clock pin gets a buffer of its own beside it, on the
+    # band's side of the pin. With the pins on the feed net itself, three
+    # partitions shared one repair buffer and their pins saw a 129 ps slew
+    # at FF; the feed was then 2.6 times as slow at SS as at FF, against
+    # 1.6 for the top's tree, and the partitions' outputs missed hold at
+    # the top's registers by 137 ps at FF though the two were balanced at SS.
+    set die_middle [expr {[[$design getDieArea] dy] / 2}]
+    set index 0
     foreach iterm $block_clock_iterms {
-        $iterm connect $net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pin_y [expr {$pin_y < $die_middle ? $pin_y + 1500 : $pin_y - 2500}]
+        set pin_buffer [odb::dbInst_create $design [$db findMaster $block_clock_buffer] clkbuf_partition_$index]
+        set pin_net [odb::dbNet_create $design clknet_partition_$index]
+        $pin_net setSigType CLOCK
+        [$pin_buffer findITerm A] connect $net
+        [$pin_buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $pin_buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $pin_buffer setPlacementStatus PLACED
+        incr index
     }
     if {[info exists ::env(FLOW_CLOCK_PROBE)]} {
         write_db $::env(FLOW_CLOCK_PROBE)
@@ -186,7 +310,8 @@ proc clock_blocks {} {
     repair_clock_nets
     estimate_parasitics -placement
 
-    # Delay the free registers' taps to the gated registers
+    # Balance the gated branches, then delay the free registers' taps to them
+    balance_gated_branches
     balance_free_taps
 
     # Delay the top's tree at its root to the partitions' registers
@@ -218,6 +343,32 @@ proc clock_blocks {} {
         set latency [register_latency]
     }
     puts [format "clock: %d delay buffers at the root, the top's registers now at %.1f ps" $stages $latency]
+
+    # Or delay the partitions' feed to the top's registers
+    set partition_input [[$design findInst clkbuf_partitions] findITerm A]
+    set feed_stages 0
+    set net $port_net
+    while {$target < $latency - 15.0 && $feed_stages < 40} {
+        set delay [odb::dbInst_create $design [$db findMaster $root_delay_buffer] clkbuf_partition_delay_$feed_stages]
+        set delayed [odb::dbNet_create $design clknet_partition_delay_$feed_stages]
+        $delayed setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        $partition_input disconnect
+        $partition_input connect $delayed
+        $delay setLocation $port_x $port_y
+        $delay setPlacementStatus PLACED
+        set net $delayed
+        incr feed_stages
+        estimate_parasitics -placement
+        set pin_arrival 0.0
+        foreach iterm $block_clock_iterms {
+            set name "[[$iterm getInst] getName]/$block_clock_pin"
+            set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
+        }
+        set target [expr {$pin_arrival + $insertion}]
+    }
+    puts [format "clock: %d delay buffers ahead of the partitions' feed, their registers now at %.1f ps" $feed_stages $target]
 }
 
 # Trunk along the band

@@ -101,6 +101,21 @@ dict for {index inst} $partitions {
     $inst setPlacementStatus FIRM
 }
 
+# Keep the top's logic in the band
+# Without this, the placer pulled the output queue's registers down the
+# channels between the south partitions towards the south pins, and each
+# entry's clock gate then fed 256 registers spread over 130 um of height
+# (run a18510d: 240 ps of spread inside the gated branches and 5,557 hold
+# buffers before repair gave up). Soft blockages over the rows south and
+# north of the band keep the global placer out of the channels and the edge
+# margins; buffers that the flow places itself there, such as the clock
+# root beside the clock port, may still be legalised into them.
+foreach {low high} [list 0 $band_y $north_row_y $die_height] {
+    set blockage [odb::dbBlockage_create $block_db 0 [ord::microns_to_dbu $low] \
+        [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $high]]
+    $blockage setSoft
+}
+
 # Taps
 # tapcell cuts the rows at the partitions with a small halo for pin access.
 tapcell -distance $tap_distance \

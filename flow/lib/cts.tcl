@@ -135,8 +135,18 @@ repair_timing -setup -skip_last_gasp
 
 # Repair hold in up to three rounds, because one call of repair_timing can
 # stop with misses that the next one mends (RSZ-0064)
+# A round that reaches repair_timing's buffer limit (RSZ-0060) stops the
+# repair, not the stage: its misses stand in the reports. A block may raise
+# the limit in clock.tcl with hold_buffer_percent.
+set hold_options {}
+if {[info exists hold_buffer_percent]} {
+    lappend hold_options -max_buffer_percent $hold_buffer_percent
+}
 for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -hold -hold_margin $hold_margin
+    if {[catch {repair_timing -hold -hold_margin $hold_margin {*}$hold_options} message]} {
+        puts "clock: hold repair stopped in round $round: $message"
+        break
+    }
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "clock: hold slack [format %.1f $hold_slack] ps after round $round"
     if {$hold_slack >= $hold_margin - 0.5} {

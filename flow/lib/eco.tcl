@@ -42,6 +42,7 @@ if {!$needed} {
     puts $summary "eco: timing met on the routed database, passed on unchanged"
     close $summary
     file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
+    file mtime $build_dir/5_3_eco.odb [clock seconds]
     exit
 }
 
@@ -63,20 +64,69 @@ proc net_pins {} {
 }
 
 remove_fillers
+
 set before [net_pins]
 set before_masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
-for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -hold -hold_margin $hold_margin
-    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts "eco: hold slack [format %.1f $hold_slack] ps after round $round"
-    if {$hold_slack >= 0} {
-        break
+
+# Setup repair
+# On the partition's routed database it stops at once with RSZ-0074 (a
+# net's global route reaching one of its 24 pins), also after a fresh
+# global route in the same session (tried on the routed partition); the
+# stage then goes on and the misses stand in the final reports.
+# A repair that stops part-way has already swapped pins and resized a few
+# cells (six nets on the partition), and routing them again would cost the
+# router a whole pass over the block. Where hold is met, those edits are
+# dropped: the routed database is passed on unchanged.
+if {[catch {repair_timing -setup -skip_last_gasp} message]} {
+    puts $summary "eco: setup repair stopped: $message"
+    puts "eco: setup repair stopped: $message"
+    if {$hold >= 0} {
+        puts $summary "eco: hold is met, so the part-way edits are dropped and the routed database passed on unchanged"
+        close $summary
+        file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
+        file mtime $build_dir/5_3_eco.odb [clock seconds]
+        exit
     }
+}
+
+# Hold repair, only where hold misses
+# Repair to the margin on a database that meets hold adds buffers beside
+# routed pins, and the router's pass then stopped with DRT-1231 (a register's
+# D pin left without an access point) on the routed partition.
+if {$hold < 0} {
+    for {set round 1} {$round <= 3} {incr round} {
+        repair_timing -hold -hold_margin $hold_margin
+        set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts "eco: hold slack [format %.1f $hold_slack] ps after round $round"
+        if {$hold_slack >= 0} {
+            break
+        }
+    }
+}
+
+puts $summary [format "after repair func setup %.1f hold %.1f tns %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# A repair that changed nothing passes the routed database on unchanged
+set repaired [net_pins]
+set edits 0
+dict for {name pins} $repaired {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        if {$edits < 10} {
+            puts "eco: repair changed net $name"
+        }
+        incr edits
+    }
+}
+if {$edits == 0} {
+    puts $summary "eco: repair changed no net, the routed database passed on unchanged"
+    close $summary
+    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
+    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    exit
 }
 
 # Place only the new and resized cells: the others are locked around
@@ -102,6 +152,9 @@ set after [net_pins]
 set changed 0
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        if {$changed < 10} {
+            puts "eco: net $name changed"
+        }
         set net [[ord::get_db_block] findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -111,6 +164,13 @@ dict for {name pins} $after {
     }
 }
 puts $summary "eco: $changed nets changed"
+if {$changed == 0} {
+    puts $summary "eco: nothing changed, the routed database passed on unchanged"
+    close $summary
+    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
+    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    exit
+}
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
     -droute_end_iter $eco_route_iterations -verbose 1
