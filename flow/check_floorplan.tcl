@@ -65,11 +65,21 @@ if {[has_target aspect_range]} {
         "die is [format %.3f $width] x [format %.3f $height] um, aspect [format %.3f $aspect]:1 (target $low to $high)"
 }
 
+# Filler and decap cells that fill the rows after routing
+# They count toward neither utilization nor the SLVT share: on the routed
+# partition they are 60% of the cells and would read 96.9% utilization.
+proc is_fill {master} {
+    return [regexp {^(FILLER|FILLERxp5|DECAPx[0-9]+)_ASAP7_75t_} [$master getName]]
+}
+
 # Utilization
 if {[has_target utilization_pct]} {
     set area 0.0
     foreach inst [$design getInsts] {
         set master [$inst getMaster]
+        if {[is_fill $master]} {
+            continue
+        }
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
@@ -84,7 +94,7 @@ if {[has_target max_slvt_pct]} {
     set counted 0
     foreach inst [$design getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag] && [[$inst getMaster] getType] ne "CORE_WELLTAP" && ![is_fill [$inst getMaster]]} {
             incr counted
             incr slvt [expr {$tag eq "SL"}]
         }

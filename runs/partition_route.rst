@@ -159,5 +159,46 @@ decap cells (110,928 instances), so the cell area of record stays the global-rou
 figure (5,368.7 um2 of cells, 50.8% with taps and SRAMs). The layout picture of the
 routed partition is ``hiz_partition_route.png``.
 
-Not run on this database: the sign-off command's layout, timing, decks and logic
-checks, the scan flush, and the views for the top.
+Final database from the make chain
+----------------------------------
+
+At commit ``a734267`` the ECO stage completes on its own. It times the extracted
+routed database (func, SS and FF in one session: setup -115.7 ps, hold +0.1 ps), and
+its setup repair stops again at RSZ-0074 on the same net; a fresh global route in the
+same session (tried, not kept) did not change that. The repair had already swapped
+pins and resized cells on six nets by then, and routing those again would cost a whole
+router pass over the block, so where hold is met the stage now drops those edits and
+passes the routed database on unchanged. A trial that also repaired hold to the 10 ps
+margin added 53 buffers at the SRAMs' write data, and its router pass stopped with
+DRT-1231 (a register's D pin without an access point); the ECO stage now repairs hold
+only where it is missed. ``make partition-final`` then rebuilt ``6_final.odb``, the
+GDS and the four timing reports, with the same figures as the database made by hand
+above, and ``make partition-views`` wrote the SS, FF and TT views from it, one corner
+a session.
+
+Where the router's markers lie
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A count of ``reports/drt_drc.rpt`` by layer and by 10 um square: 5,723
+end-of-line keep-out and 4,783 shorts on M2, 2,669 spacing and 2,233 shorts on M3,
+and under 1,600 of any kind on M4 and above. Of the 33,114, 21,109 (64%) lie
+between y = 20 and 60 um and x = 30 and 100 um, 17% of the core, between the SRAMs;
+each of the 11 cells listed in the global router's congestion report
+(``reports/grt_congestion.rpt``) lies there too and carries the table entries' half
+clocks (``u_table.g_entry[*].u_entry.half_clk``). The columns beside the SRAMs and the
+strip under the north pins are nearly clean. So the markers follow the local cell
+density in that region rather than the supply grid; which cells crowd it was not
+established in this run. The next run should pad or spread the cells there, not
+change the grid again.
+
+Sign-off on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiz_partition.toml --record`` on that database (commit
+``a734267``): see the run table for the figures and ``signoff/pending`` for every
+miss. Its setup item reads -115.68 ps at func SS on the same path as the flow's own
+final report. The scan flush through the routed netlist (``make scan-sim-partition``)
+shifted its pattern through all 3,702 flops of the chain with the traced length and
+polarity, and the floorplan targets on the final database (``make
+partition-check-final``) were all met: utilization 50.8% and SLVT 14.5% of 43,696
+cells, counted without the filler and decap cells.

@@ -29,9 +29,8 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched by location after placement"
 
-# Each SRAM already draws about 3.1 mW from its Liberty view in the workload
-[power]
-macro_mw.fakeram_256x64 = 0.0
+# Each SRAM draws its power from its Liberty view in the workload, so no
+# power is added to it here ([power] macro_mw must be above zero)
 
 # Port budgets from the top's paths (derived in the floorplan chapter)
 [[timing.port]]

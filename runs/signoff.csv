@@ -1,0 +1,17 @@
+name,figure,value
+hiz_partition,bench_cycles,6528
+hiz_partition,bench_latency_cycles,9
+hiz_partition,bench_pixels_per_cycle,256
+hiz_partition,bench_window_end_ns,6443
+hiz_partition,bench_window_start_ns,300
+hiz_partition,cell_area_um2,5368.66
+hiz_partition,core_area_um2,16199
+hiz_partition,die_area_um2,16476
+hiz_partition,excepted_endpoints,0
+hiz_partition,exceptions,2
+hiz_partition,hold_slack_ns,0.005101
+hiz_partition,period_ns,1
+hiz_partition,setup_slack_ns,-0.115685
+hiz_partition,synth_cells,40959
+hiz_partition,timed_endpoints,15590
+hiz_partition,wire_length_um,475434
