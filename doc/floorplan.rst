@@ -350,25 +350,31 @@ because the platform gives those layers none.
 Clock
 ~~~~~
 
-The clock tree is built from LVT buffers on M4 to M7, in three parts
-(``flow/hiz/clock.tcl`` and ``flow/hiz/clock_blocks.tcl``):
+The clock tree is built from LVT buffers on M4 to M7 (``flow/hiz/clock.tcl`` and
+``flow/hiz/clock_blocks.tcl``):
 
 - A binary trunk of BUFx16f buffers runs from a root beside the clock port to the
-  band's centre, its two halves and four taps, each a quarter of the band wide. Every
-  register, clock gate and the sensor hangs on the tap of its quarter, and the tree
-  builder buffers only the tap nets and the gated nets below them.
-- The partitions' ``clk`` pins are taken off the tree and fed from a buffer of their
-  own beside the clock port, whose wires along the band are buffered by
-  ``repair_clock_nets``.
-- The top's tree is then delayed at its root until its registers are clocked when the
-  partitions' registers are: the partitions' pin arrival plus the rising insertion
-  delay of the SS view.
+  band's centre, its two halves and, in each quarter of the band, two taps side by
+  side. The free registers and the sensor hang on one tap, and the tree builder
+  buffers its net; the clock gates hang straight on the other, and the tree builder
+  buffers each gated net below them.
+- The gated branches are then balanced against each other: each gate whose registers
+  are clocked more than 15 ps before the latest branch's gets delay buffers ahead of
+  its clock pin, and the free taps are delayed to the gated registers' mean arrival.
+- The partitions' ``clk`` pins are taken off the tree and fed from a buffer beside the
+  clock port, whose wires along the band are buffered by ``repair_clock_nets``, and
+  each pin has a BUFx16f of its own beside it, so that its edge is sharp at every
+  corner.
+- Whichever side is early is then delayed: the top's tree at its root, or the
+  partitions' feed, until the top's registers are clocked when the partitions'
+  registers are (the partitions' pin arrival plus the rising insertion delay of the
+  SS view).
 
 The stock tree, with the partitions and the sensor as macro sinks, balanced them and
-the clock gates against the registers with branches of up to 23 delay buffers. The
-trunk is not finished: the gated branches of the 256-register output queue entries
-still reach their registers about 350 ps after the free registers (``top_clock`` run
-record), and hold repair runs out of buffers on that skew.
+the clock gates against the registers with branches of up to 23 delay buffers; the
+runs that led to this tree are in the ``top_clock`` run record. Soft placement
+blockages over every row outside the band keep the top's cells in the band, so that
+no gate's branch reaches down a channel.
 
 Scan
 ~~~~

@@ -223,7 +223,7 @@ change here: detailed routing takes far longer and should start only with no ove
 and timing nearly met.
 
 Detailed routing follows the guides, then the rows are filled with decap and filler
-cells of the RVT flavor. ``reports/drt_summary.txt`` gives the router's violations
+cells of every threshold voltage flavor. ``reports/drt_summary.txt`` gives the router's violations
 left. The kit's technology LEF has no antenna rules, so ``check_antennas`` finds
 nothing. It runs so that a change of kit would show them.
 
@@ -232,12 +232,18 @@ ECO and final
 
 The ECO stage extracts the routed database in a session of its own, because
 ``extract_parasitics`` drops the router's patches from the database in memory, and
-times both modes on that SPEF at SS and FF. If nothing misses, the database is passed
-on unchanged. Otherwise fillers are removed, ``repair_timing`` mends setup and then
-hold, only the new and resized cells are legalized (the rest are locked around
-``detailed_placement``), the wires of every net whose pins changed or moved are
-removed, and those nets are routed again before the rows are filled once more.
-``reports/eco_summary.txt`` gives the slacks before the ECO and the nets it touched.
+times the functional mode on that SPEF at SS and FF. If nothing misses, the database
+is passed on unchanged. Otherwise fillers are removed, ``repair_timing`` mends setup,
+and hold is repaired to the margin only where hold misses; only the new and resized
+cells are legalized (the rest are locked around ``detailed_placement``), the wires of
+every net whose pins changed or moved are removed, and those nets are routed again
+before the rows are filled once more. A repair that changed no net, or a setup repair
+that stops with an error while hold is met, passes the routed database on unchanged,
+because routing even a few changed nets costs the router a pass over the whole block.
+On the partition the setup repair stops at once with RSZ-0074, so its ECO stage
+passes the database on (``runs/partition_route.rst``).
+``reports/eco_summary.txt`` gives the slacks before and after the repair and what the
+stage did.
 
 The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
 SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the

@@ -186,10 +186,14 @@ between y = 20 and 60 um and x = 30 and 100 um, 17% of the core, between the SRA
 each of the 11 cells listed in the global router's congestion report
 (``reports/grt_congestion.rpt``) lies there too and carries the table entries' half
 clocks (``u_table.g_entry[*].u_entry.half_clk``). The columns beside the SRAMs and the
-strip under the north pins are nearly clean. So the markers follow the local cell
-density in that region rather than the supply grid; which cells crowd it was not
-established in this run. The next run should pad or spread the cells there, not
-change the grid again.
+strip under the north pins are nearly clean. The cell area per 10 um square at global
+route (a count over ``5_1_grt.odb``, SRAMs left out, not a committed script) is 44 to 62%
+of the square all over the core, in that region as elsewhere, so the markers do not
+follow the local cell density, nor the supply grid, which is the same everywhere.
+What the region has more of is wiring: it lies between the two south SRAMs, whose
+pins all face it on M4, and under the table's gated clock nets. The cause is still not
+settled; the next runs should read the global router's usage map of that region and
+try a larger capacity adjustment on M2 and M3 there, not change the grid again.
 
 Sign-off on the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,7 @@ hiz_partition,excepted_endpoints,0
 hiz_partition,exceptions,2
 hiz_partition,hold_slack_ns,0.005101
 hiz_partition,period_ns,1
+hiz_partition,power_mw,16.4955
 hiz_partition,setup_slack_ns,-0.115685
 hiz_partition,synth_cells,40959
 hiz_partition,timed_endpoints,15590

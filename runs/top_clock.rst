@@ -119,11 +119,53 @@ long (one BUFx8 leaf with 18.9 fF took 159.6 ps), and the scan chain, stitched b
 location, joins registers of different branches. The worst hold misses are on those
 SI pins.
 
-Next
-----
+Seventh run: logic kept in the band, branches balanced one by one
+-----------------------------------------------------------------
 
-The trunk, the partitions' feed and the balance of the means stay. What is left is the
-spread inside the gated branches: place each output-queue entry's and each ingress
-buffer's registers together (a region per gate), so that a gate's branch is short,
-and stitch the chain inside each branch before it moves to the next. Until then the
-top has no clock tree, routing or GDS.
+Three causes were read off the sixth run and fixed together (commit ``a734267``):
+
+- The placement picture showed the output queue's registers pulled down the two
+  channels between the south partitions towards the south pins, 130 um below the
+  band, so a gate's branch spanned the band and a channel. Soft placement blockages
+  over every row south and north of the band now keep the placer in the band
+  (``flow/hiz/floorplan.tcl``); the clock buffers that the flow places itself may
+  still be legalised outside it. The new placement has no cell in the channels
+  (``hiz_place.png``) and met setup with ideal clocks (+2.3 ps).
+- The tree builder balances no gated branch against another. ``balance_gated_branches``
+  now delays the clock pin of every gate whose registers are clocked more than 15 ps
+  before the latest branch's, one buffer a round, up to 12 rounds. The 37 branches'
+  mean arrivals went from a spread of 222.4 ps to 23.5 ps, and the free taps were then
+  delayed to them.
+- The worst hold path left after that ran from a partition's outputs into the top's
+  registers at FF: three partitions shared one repair buffer on the feed, their
+  clock pins saw a 129 ps slew, and the feed was 2.6 times as slow at SS as at FF
+  (the top's tree 1.6 times). Each partition clock pin now has a BUFx16f of its own
+  beside it, and the partitions' feed, not the top's root, takes the delay buffers
+  when the top's registers are the later ones.
+
+Hold repair then met the 10 ps margin in one round with 7,890 buffers, once its buffer
+limit was raised (``hold_buffer_percent`` 60 in ``flow/hiz/clock.tcl``; at the default
+it stopped after 5,639 with 42 ps to go). With the partition views from its final
+database (``make top-cts``, 6 threads, 305 s):
+
+.. code-block:: text
+
+   clock: round 0, 37 gated branches, latest at 575.3 ps, spread 222.4, 36 to delay
+   clock: round 12, 37 gated branches, latest at 659.7 ps, spread 23.5, 11 to delay
+   clock: 11 delay buffers ahead of each free tap, gated at 647.2 ps, free at 656.8
+   clock: partition pins at 259.5 ps, their registers at 544.1, the top's at 648.0
+   clock: 4 delay buffers ahead of the partitions' feed, their registers now at 645.2 ps
+   [INFO RSZ-0046] Found 3582 endpoints with hold violations.
+       final |  0 | 7890 |  0 | +0.4% |  10.000 |   0.000 | u_raster_ingress.skid_word[229]$_DFF_P_/D
+
+   mode func   wns -119.3  tns -789.8  hold_wns 8.0
+   mode shift  wns  809.5  tns 0.0     hold_wns 8.0
+
+Setup now misses on paths from the input ports into clock-gate enables and the
+output queue's counters (``pixel_ready`` to ``u_output_queue.u_output_gate.u_icg/ENA``,
+7 levels, -119.3 ps; ``raster_valid`` to the skid gate's enable, -55.0 ps). A gate's
+clock pin is clocked a whole gated branch ahead of the registers that the port
+budgets count from, so an enable fed from a port loses that branch's delay. Each
+delayed round also lengthens the latest branch (575 to 660 ps) as the gate taps take
+more load. Both are open for the next run: the enables' logic, and gates placed
+nearer the start of their branches' time.
