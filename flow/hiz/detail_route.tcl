@@ -1,9 +1,8 @@
 # Top detailed routing settings
 
 # Router passes
-# The router's first pass over the top took about 25 minutes at 8 threads
-# and ended with a few thousand violations, where the partition's left
-# about 40,000. The first full pass stops after four passes, so that the
-# top reaches its GDS and sign-off in one session; what is left stands in
+# Global routing uses about a tenth of the top's tracks, so the router is
+# expected to converge; the passes are capped at 21 so that a run that does
+# not converge still ends within the session, with what is left listed in
 # reports/drt_drc.rpt.
-set detailed_route_iterations 3
+set detailed_route_iterations 20
