@@ -110,6 +110,22 @@ if {$hold < 0} {
 
 puts $summary [format "after repair func setup %.1f hold %.1f tns %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
+# A repair that leaves misses is not worth a router pass
+# Routing even a few changed nets costs the router a pass over the whole
+# block (25 minutes at the top), and on the top the setup repair stopped at
+# RSZ-0074 while hold repair added 4 buffers and left -44.1 ps. Such edits
+# are dropped: the routed database is passed on, and the misses stand in
+# the final reports for the earlier stages to mend.
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_after < 0 || $hold_after < 0} {
+    puts $summary [format "eco: repair left setup %.1f and hold %.1f ps, so its edits are dropped and the routed database passed on unchanged" $setup_after $hold_after]
+    close $summary
+    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
+    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    exit
+}
+
 # A repair that changed nothing passes the routed database on unchanged
 set repaired [net_pins]
 set edits 0
