@@ -237,11 +237,13 @@ is passed on unchanged. Otherwise fillers are removed, ``repair_timing`` mends s
 and hold is repaired to the margin only where hold misses; only the new and resized
 cells are legalized (the rest are locked around ``detailed_placement``), the wires of
 every net whose pins changed or moved are removed, and those nets are routed again
-before the rows are filled once more. A repair that changed no net, or a setup repair
-that stops with an error while hold is met, passes the routed database on unchanged,
-because routing even a few changed nets costs the router a pass over the whole block.
-On the partition the setup repair stops at once with RSZ-0074, so its ECO stage
-passes the database on (``runs/partition_route.rst``).
+before the rows are filled once more. A repair that changed no net, one that still
+leaves a setup or hold miss, or a setup repair that stops with an error while hold is
+met, passes the routed database on unchanged, because routing even a few changed nets
+costs the router a pass over the whole block (25 minutes at the top). On both levels
+the setup repair stops with RSZ-0074 (a net's global route found at one of its pins)
+on the routed database, so both ECO stages pass their databases on
+(``runs/partition_route.rst``, ``runs/top_route.rst``).
 ``reports/eco_summary.txt`` gives the slacks before and after the repair and what the
 stage did.
 

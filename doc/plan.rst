@@ -111,3 +111,31 @@ SS), and none of its reports called for a change of the RTL. The top's misses so
 lie in its clock tree, not in its logic. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit message. Coverage (90%
 of lines and branches) runs in CI with the bench and the mutant check.
+
+The first full pass of the top (``top_route`` run record, commit ``909f0ca``) misses
+setup on paths from input ports into clock-gate enables (``raster_valid`` to the skid
+gate, ``pixel_ready`` to the output gate and the output queue's counters). Mending them
+may need the enables registered or their logic shortened; that record is the reason
+such a change would name.
+
+Outlines for the limits
+-----------------------
+
+The partition's area at global route, in the make chain's run (commit ``a734267``,
+the database of ``8f6c9b9``), is 8,230.1 um2: 5,368.7 um2 of cells, 52.4 um2 of taps
+and 2,809.0 um2 of SRAMs. At the 53% utilization target that needs a core of 15,528
+um2. Keeping the present aspect of 1.18 (within 1.3:1), on the row and track grid:
+
+=====================  ==========================  ==========================
+Outline                Partition                   Top
+=====================  ==========================  ==========================
+core (um)              135.594 x 114.75            
+die (um)               136.674 x 115.83            589.248 x 289.44
+aspect                 1.18                        2.04
+channels (um)                                      10.206
+=====================  ==========================  ==========================
+
+The top's die follows from the partition's with the same band (47.52 um), margins
+(4.32 um) and column grid as now. These outlines are not yet built: the present one,
+139.32 x 118.26 um for the partition and 596.16 x 298.08 um for the top, gave the runs
+recorded here (50.8% utilization).

@@ -5,6 +5,10 @@ Each row is one run that decided something. Timing is func at SS, with ideal clo
 before the clock tree and propagated after it, unless the row says otherwise.
 Overflow is global routing's, and DRC is the detailed router's violation count.
 
+``signoff.csv`` beside this table holds the main figures of each level's last whole
+sign-off run. It is generated: ``signoff run signoff/NAME.toml --record`` writes it,
+and it is committed as written, for the sign-off command's ``record`` check.
+
 .. list-table::
    :header-rows: 1
 
@@ -140,3 +144,36 @@ Overflow is global routing's, and DRC is the detailed router's violation count.
      - 33,114
      - 5,369 (global route)
      - ``partition_route.rst``
+   * - partition from the make chain
+     - ``a734267``
+     - partition
+     - GDS, ``signoff run`` (19 checks pass)
+     - -115.7
+     - -5,788.6
+     - 5.1 (FF)
+     - 0 at 0.15
+     - 33,114
+     - 5,369 (global route)
+     - ``partition_route.rst``
+   * - top in the band, branches balanced
+     - ``a734267``
+     - top
+     - clock tree
+     - -119.3
+     - -789.8
+     - 8.0
+     - 
+     - 
+     - 3,350
+     - ``top_clock.rst``
+   * - top first full pass
+     - ``909f0ca``
+     - top
+     - GDS, ``signoff run``
+     - -161.5
+     - -1,528.9
+     - -66.3 (FF)
+     - 0 at 0.25
+     - 10,119
+     - 3,547 (global route)
+     - ``top_route.rst``

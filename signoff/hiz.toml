@@ -2,6 +2,9 @@
 include = "signoff/hiz.limits.toml"
 design = "designs/hiz.json"
 
+# The top reads eight partitions flat: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/hiz/1_synth.v"
 odb = "build/hiz/6_final.odb"
@@ -35,11 +38,20 @@ scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset pin, synchronized by hiz_sync"
 
+# The depth unit's returns carry 24-bit depths, of which the top keeps the
+# upper 14 bits (interface specification, summaries: a stored value stands
+# for a bucket of 1,024 depths), so the lower 10 bits of
+# rmin and rmax are not read
+[[allow]]
+what = "unread_input"
+names = ["depth0_data[18]", "depth0_data[19]", "depth0_data[20]", "depth0_data[21]", "depth0_data[22]", "depth0_data[23]", "depth0_data[24]", "depth0_data[25]", "depth0_data[26]", "depth0_data[27]", "depth0_data[42]", "depth0_data[43]", "depth0_data[44]", "depth0_data[45]", "depth0_data[46]", "depth0_data[47]", "depth0_data[48]", "depth0_data[49]", "depth0_data[50]", "depth0_data[51]", "depth1_data[18]", "depth1_data[19]", "depth1_data[20]", "depth1_data[21]", "depth1_data[22]", "depth1_data[23]", "depth1_data[24]", "depth1_data[25]", "depth1_data[26]", "depth1_data[27]", "depth1_data[42]", "depth1_data[43]", "depth1_data[44]", "depth1_data[45]", "depth1_data[46]", "depth1_data[47]", "depth1_data[48]", "depth1_data[49]", "depth1_data[50]", "depth1_data[51]"]
+reason = "each return's rmin and rmax keep only their upper 14 bits; bits 27:18 and 51:42 of each channel's data are dropped by design"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement, through the top's flops into each partition's scan_in"
 
 # Scan ports in functional mode, where scan_en is held low
 [[timing.port]]

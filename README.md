@@ -8,41 +8,46 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** The partition has a GDS from one detailed routing pass,
-with 33,114 router violations left and setup missed by 115.7 ps at SS after
-extraction; the ECO stage could not repair it, so the final stage was run by hand
-(`runs/partition_route.rst`). The top stops at its clock tree: its
-gated branches still spread by about 240 ps, and hold repair runs out of buffers
-(`runs/top_clock.rst`). The RTL is frozen (design plan, RTL freeze).
+**Status: not signed off.** Both levels have a GDS from the make chain, each from one
+detailed routing pass, and `signoff run` has run every check at both levels in both
+modes (`runs/partition_route.rst`, `runs/top_route.rst`). The partition passes 21 of
+its checks; it misses setup by 115.7 ps at SS and keeps 33,114 router markers. The top
+misses setup by 161.5 ps at SS and hold by 66.3 ps at FF, and keeps 10,119 router
+markers. Every miss is listed in `signoff/pending`. The RTL is frozen (design plan,
+RTL freeze).
 
 <img src="runs/hiz_partition_route.png" width="360" alt="hiz_partition after routing">
-<img src="runs/hiz_partition_place.png" width="360" alt="hiz_partition after placement">
-<img src="runs/hiz_place.png" width="420" alt="hiz after placement">
+<img src="runs/hiz_grt.png" width="420" alt="hiz after global routing">
 
-*One partition after routing and after placement on the sparse M5 grid, SRAMs at the
-west and east edges, and the top after placement, with the eight partitions around the
-central band.*
+*One partition after routing, SRAMs at the four corners, and the top after global
+routing, with the eight partitions around the central band and the top's cells in
+two clusters beside the sensor. The placed pictures are `runs/hiz_partition_place.png`
+and `runs/hiz_place.png`, the routed top `runs/hiz_route.png`.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition at global route: WNS +0.9 ps, TNS 0, hold +7.3 ps (estimated parasitics) | `runs/partition_route.rst`, commit 8f6c9b9 |
-| | | partition routed and extracted, func SS: WNS -115.7 ps, TNS -5,788.6 ps; hold +24.4 ps SS, +5.1 ps FF | `runs/partition_route.rst`, commit 34fd971 |
-| | | top: no clock tree yet; placed WNS +3.4 ps (views of the partition's clock-tree database, estimate) | `runs/top_clock.rst` |
+| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition, extracted: WNS -115.7 ps, TNS -5,788.6 ps (met at global route, +0.9 ps) | `runs/partition_route.rst`, `signoff run`, commit a734267 |
+| | | top, extracted: WNS -161.5 ps, TNS -1,528.9 ps, on input-port paths into clock-gate enables | `runs/top_route.rst`, commit 909f0ca |
+| Hold, every mode and corner | >= 0 | partition +5.1 ps (FF); top -66.3 ps (FF), the depth channels' input registers | same |
+| Flat timing, both levels | WNS >= 0 | func SS setup -144.0 ps (TNS -46,357 ps, 2,134 endpoints), hold -15.3 ps at SS and -95.9 ps at FF; across the boundary -54.5 ps setup, -28.6 ps hold | `make flat-timing`, commit 909f0ca |
 | Throughput | 256 pixels tested per cycle | 256 | `signoff run signoff/hiz.toml`, goals, commit a18510d |
 | Query latency | at most 11 cycles | 9 | same |
-| Partition utilization | 53% | 50.8% at global route (cells, taps and SRAMs over the core) | `runs/partition_route.rst` |
-| Partition aspect | within 1.3:1 | 1.18 (139.32 x 118.26 um) | `runs/partition_place.rst` |
-| Top aspect | about 2:1 | 2.00 (596.16 x 298.08 um) | `runs/top_place.rst` |
-| Channels between partitions | at most 12 um | 9.288 um | `runs/top_place.rst` |
-| SLVT share | at most 28% of cells | partition 14.5% at global route, top 11.0% placed | `runs/partition_route.rst`, `runs/top_place.rst` |
-| Partition size | about 21,000 cells planned | 40,963 at synthesis (`UPDATE_ENTRIES` = 32), 43,696 at global route | `runs/partition_table_size.rst` |
-| Top own logic | about 16,000 cells planned | 13,279 at synthesis | `signoff run signoff/hiz.toml`, size |
-| Detailed routing | no violation | partition: 33,114 markers after one pass (commit 34fd971); 21,090 after a second pass in a lost run | `runs/partition_route.rst` |
-| Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | not run (needs both levels' sign-off runs) | |
-| Sensor interface | every mode, both corners | not run (needs the top's final netlist) | |
-| Sign-off | SIGNOFF PASS at both levels | not reached; top: 7 checks pass, 24 fail for want of a layout (`signoff/pending`) | commit a18510d |
+| Partition utilization | 53% | 50.8% (cells, taps and SRAMs over the core, fill left out) | `make partition-check-final`, commit 64d26fa |
+| Partition aspect | within 1.3:1 | 1.18 (139.32 x 118.26 um) | same |
+| Top aspect | about 2:1 | 2.00 (596.16 x 298.08 um) | `make top-check-final`, commit 909f0ca |
+| Channels between partitions | at most 12 um | 9.288 um | same |
+| South-edge pin order, sensor keep-out | as the floorplan chapter | met (55 of 55 top targets) | same |
+| SLVT share | at most 28% of cells | partition 14.5% (final), top 7.3% (global route) | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Partition size | about 21,000 cells planned | 40,959 at synthesis (`UPDATE_ENTRIES` = 32), 43,696 at global route | `runs/partition_table_size.rst` |
+| Top own logic | about 16,000 cells planned | 13,288 at synthesis, 25,000 at global route (7,890 hold buffers) | `runs/top_route.rst` |
+| Detailed routing | no violation | partition 33,114 markers, top 10,119, after one router pass each | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Power, func TT | (recorded) | partition 16.5 mW (11.4 mW of it the SRAMs' Liberty power, an estimate); top TOP_POWER | `signoff run`, commits 64d26fa and 909f0ca |
+| Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | partition 0.87% (estimate: SRAM power from Liberty); top and share IR_ROW | `signoff run`, `make ir-share` |
+| Sensor interface | every mode, both corners | met: least setup slack 671.0 ps, least hold slack 10.0 ps (FF), top alone and flat | `make sensor-timing`, commit 909f0ca |
+| Scan flush, reset | every chain shifts; no control output unknown after reset | partition chain 3,702 flops and top chains 4,254 and 4,255 flops shifted on the final netlists; reset simulation passes on the final netlists | `make scan-sim`, `make reset-sim`, commit 909f0ca |
+| Sign-off | SIGNOFF PASS at both levels | not reached; open and failed checks in `signoff/pending` | `runs/partition_route.rst`, `runs/top_route.rst` |
 
 ## Building and testing
 
