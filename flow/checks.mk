@@ -47,9 +47,12 @@ sensor-timing-bad:
 	@grep "^FAIL" $(FLAT_DIR)/sensor_bad.log
 	@echo "check: sensor timing failed on the bad input, as it must"
 
-# Add up the drop of both levels from their sign-off reports
+# Add up the drop of both levels from their sign-off reports; a run of the
+# power and ir checks alone may keep its report in a folder of its own
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/hiz_partition/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/hiz/report.json
 ir-share:
-	$(PYTHON_EXE) scripts/ir_share.py
+	$(PYTHON_EXE) scripts/ir_share.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT)
 
 # Show the drop check failing on hand-made reports: one over the VDD share,
 # one without a VDD_SNS figure

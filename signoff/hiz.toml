@@ -10,6 +10,12 @@ synth = "build/hiz/1_synth.v"
 odb = "build/hiz/6_final.odb"
 gds = "build/hiz/6_final.gds"
 
+# Each partition draws its own sign-off run's power at the top (16.495 mW,
+# func at TT, partition run of commit 64d26fa in runs/signoff.csv), since its
+# timing views carry no power; the SRAMs' share of it is their Liberty power
+[power]
+macro_mw.hiz_partition = 16.495
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hiz_func.sdc"]
@@ -49,9 +55,9 @@ reason = "each return's rmin and rmax keep only their upper 14 bits; bits 27:18 
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement, through the top's flops into each partition's scan_in"
+reason = "scan chains are stitched by location after placement"
 
 # Scan ports in functional mode, where scan_en is held low
 [[timing.port]]
