@@ -428,7 +428,8 @@ least as far as in the source. The kit ships Verilog models of the RVT cells onl
 timing blocks. For Verilator the flops, latches and clock gates become plain always
 blocks. On the placed netlists, before routing, the partition's chain held 3,702
 flops and the top's chains 4,254 or 4,255 (552 or 553 of the top's own), and both
-simulations passed. Their results on the final netlists are in the run records.
+simulations passed. On the final netlists of commit ``909f0ca`` both passed again,
+with the same chain lengths (``top_route`` run record).
 
 Limits
 ------

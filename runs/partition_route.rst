@@ -199,9 +199,21 @@ Sign-off on the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hiz_partition.toml --record`` on that database (commit
-``a734267``): see the run table for the figures and ``signoff/pending`` for every
-miss. Its setup item reads -115.68 ps at func SS on the same path as the flow's own
-final report. The scan flush through the routed netlist (``make scan-sim-partition``)
+``a734267``, 4 jobs, 2,576 s) passed 19 checks: lock, size, design, bench, coverage,
+mutants (90.0% and 70.0%), gatesim, equiv, rtl, structure, crossings, placement, grid,
+macros, corners, parasitics, sdc, constrained and exceptions. It found:
+
+- slack: setup -115.68 ps at func SS, on the same path as the flow's own final report
+  (264 of 7,788 endpoints); hold met (+5.1 ps at FF).
+- routing: 34,408 violations by the sign-off checker's count; drc: 15 of its 18 items
+  failed, rules of the kit's deck such as M4 and M5 spacing, M4 bends and V3
+  spacing; lvs: 1,105 shorts traced through the GDS.
+- electrical: slew over 320 ps at 193 pins at SS (worst 451 ps); clocks: clock slew
+  80.7 ps at TT at 11 of 3,702 register clock pins (at most 60).
+- power and ir stopped on ``macro_mw.fakeram_256x64 = 0.0``, which the command does not
+  accept. With that line removed (commit ``64d26fa``), ``--only power,ir`` passed both:
+  16.5 mW at func TT, 11.4 mW of it the SRAMs' Liberty power (an estimate), and a
+  worst static drop of 0.87% (6.1 mV). The scan flush through the routed netlist (``make scan-sim-partition``)
 shifted its pattern through all 3,702 flops of the chain with the traced length and
 polarity, and the floorplan targets on the final database (``make
 partition-check-final``) were all met: utilization 50.8% and SLVT 14.5% of 43,696

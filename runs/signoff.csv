@@ -1,4 +1,22 @@
 name,figure,value
+hiz,bench_cycles,6528
+hiz,bench_latency_cycles,9
+hiz,bench_pixels_per_cycle,256
+hiz,bench_window_end_ns,6443
+hiz,bench_window_start_ns,300
+hiz,cell_area_um2,3546.47
+hiz,core_area_um2,177060
+hiz,die_area_um2,177703
+hiz,excepted_endpoints,8
+hiz,exceptions,6
+hiz,hold_slack_ns,-0.066275
+hiz,max_delays_ns,1
+hiz,period_ns,1
+hiz,power_mw,146.006
+hiz,setup_slack_ns,-0.161539
+hiz,synth_cells,13279
+hiz,timed_endpoints,19676
+hiz,wire_length_um,395874
 hiz_partition,bench_cycles,6528
 hiz_partition,bench_latency_cycles,9
 hiz_partition,bench_pixels_per_cycle,256

@@ -152,3 +152,51 @@ with their SPEFs:
   in which ``raster_ready``, ``pixel_valid``, the credits and ``alarm_droop`` are known.
 - ``make top-check-final``: all 55 of the top's floorplan targets met on the final
   database (aspect 2.00, channels 9.288 um, pin order, sensor keep-out, chains).
+
+Each check was also run on its bad input in the same session, and each failed as it
+must: ``make scan-sim-bad`` (a chain cut in the partition's final netlist),
+``make flat-timing-bad`` (a partition SPEF without nets: 351,368 drivers without
+parasitics), ``make sensor-timing-bad`` (a sensor view with a late enable: setup -238.0
+ps at ``u_sensor/enable``), ``make ir-share-bad`` and ``make reset-sim-bad`` (the RTL
+without the sensor settings' reset).
+
+Sign-off
+--------
+
+``signoff run signoff/hiz.toml --record`` on the final database (commit ``909f0ca``),
+every check but drc, in one run of 2,227 s at 6 jobs; drc ran on its own (below).
+It passed lock, size, design, bench, coverage, mutants (86.7% and 90.0%) and goals
+(256 pixels a cycle, latency 9), and found:
+
+- slack: setup -161.5 ps at func SS, the flow's own figure, on 25 endpoints; the
+  output ``pixel_data[256]`` -96.0 ps; hold -66.3 ps at FF on 79 endpoints; minimum
+  pulse width -203.4 ps at the 14 arrival registers whose clock slew is 656 ps.
+- clocks: clock slew 652.6 ps at 64 register clock pins and port skew 125 ps at 101 of
+  899 port registers, both from the registers at the die's south edge; electrical:
+  slew over 320 ps at 212 pins at SS.
+- routing: 7,611 violations by the sign-off checker's count; lvs: 439 shorts traced
+  through the GDS.
+- structure: 40 unread inputs, the low 10 bits of each return's ``rmin`` and ``rmax``,
+  which the summaries drop by design (interface specification, summaries); they are
+  now listed under ``[[allow]]``, and a second run of structure passed.
+- equiv and rtl: every register and output compared equal, but the eight partitions'
+  ``scan_in`` pins differ, since the stitched chain feeds them from the last top flop
+  while the RTL ties them to ``scan_in[p]``. A chain that enters its partition first
+  would keep them on the port. ``[[inserted]]`` names ports only, so the pins could not
+  be listed there.
+- levels: the partition's whole run fails.
+
+Power at func TT was 14.0 mW in that run, with the partitions counted at zero: their
+timing views carry no power, and the partition's whole run had no power figure (its
+power check stopped on a configuration error, ``partition_route.rst``). Each partition
+now draws its own run's 16.495 mW at the top (``[power] macro_mw``), and power and ir
+ran again (commit ``37f9c68``): 146.0 mW, of which 133.5 mW are the macros (eight
+partitions and the sensor's 1.5 mW), and a worst drop of 1.10% (7.7 mV), so both
+rest on the partition's own estimate. ``make ir-share`` on the two levels' reports
+(``IR_PARTITION_REPORT=build/signoff/hiz_partition_power/report.json
+IR_TOP_REPORT=build/signoff/hiz_fix/report.json``) passed: VDD 0.794% in the
+partition and 0.638% at the top, 1.432% of the 3% together, and VDD_SNS 0.111% of
+its 2%; ``make ir-share-bad`` failed both bad inputs, as it must.
+
+The drc check cuts the top into 360 windows and, at 10 jobs beside the other runs,
+checked about 2.5 windows a minute: DRC_STATUS.

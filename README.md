@@ -11,7 +11,7 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 **Status: not signed off.** Both levels have a GDS from the make chain, each from one
 detailed routing pass, and `signoff run` has run every check at both levels in both
 modes (`runs/partition_route.rst`, `runs/top_route.rst`). The partition passes 21 of
-its checks; it misses setup by 115.7 ps at SS and keeps 33,114 router markers. The top
+its checks (power and IR in a second run after a configuration fix); it misses setup by 115.7 ps at SS and keeps 33,114 router markers. The top
 misses setup by 161.5 ps at SS and hold by 66.3 ps at FF, and keeps 10,119 router
 markers. Every miss is listed in `signoff/pending`. The RTL is frozen (design plan,
 RTL freeze).
@@ -43,8 +43,8 @@ and `runs/hiz_place.png`, the routed top `runs/hiz_route.png`.*
 | Partition size | about 21,000 cells planned | 40,959 at synthesis (`UPDATE_ENTRIES` = 32), 43,696 at global route | `runs/partition_table_size.rst` |
 | Top own logic | about 16,000 cells planned | 13,288 at synthesis, 25,000 at global route (7,890 hold buffers) | `runs/top_route.rst` |
 | Detailed routing | no violation | partition 33,114 markers, top 10,119, after one router pass each | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Power, func TT | (recorded) | partition 16.5 mW (11.4 mW of it the SRAMs' Liberty power, an estimate); top TOP_POWER | `signoff run`, commits 64d26fa and 909f0ca |
-| Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | partition 0.87% (estimate: SRAM power from Liberty); top and share IR_ROW | `signoff run`, `make ir-share` |
+| Power, func TT | (recorded) | partition 16.5 mW (11.4 mW of it the SRAMs' Liberty power, an estimate); top 146.0 mW with each partition at its own 16.5 mW (estimate) | `signoff run`, commits 64d26fa and 37f9c68 |
+| Static IR drop | VDD 3% (1% partition, 2% top), VDD_SNS 2% | worst net: partition 0.87%, top 1.10%; VDD 0.79% + 0.64% = 1.43%, VDD_SNS 0.11% (estimates: SRAM and partition power from Liberty and the partition's run) | `signoff run` (commits 64d26fa, 37f9c68), `make ir-share` |
 | Sensor interface | every mode, both corners | met: least setup slack 671.0 ps, least hold slack 10.0 ps (FF), top alone and flat | `make sensor-timing`, commit 909f0ca |
 | Scan flush, reset | every chain shifts; no control output unknown after reset | partition chain 3,702 flops and top chains 4,254 and 4,255 flops shifted on the final netlists; reset simulation passes on the final netlists | `make scan-sim`, `make reset-sim`, commit 909f0ca |
 | Sign-off | SIGNOFF PASS at both levels | not reached; open and failed checks in `signoff/pending` | `runs/partition_route.rst`, `runs/top_route.rst` |
@@ -61,7 +61,7 @@ N failed`. A clean clone of commit a18510d ran it with `THREADS=4 SIGNOFF_JOBS=3
 |---|---|
 | `make partition-final` | the partition through synthesis, placement, clock tree, routing, ECO, extraction and GDS in `build/hiz_partition` |
 | `make partition-views` | the partition's abstract LEF and SS, FF and TT timing models, from the final database |
-| `make top-final` | the top through the same stages in `build/hiz` (stops at its clock tree today) |
+| `make top-final` | the top through the same stages in `build/hiz` |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` at each, then the project's own checks (hours; outside CI) |
 | `make scan-sim`, `make reset-sim` | scan flush through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make sensor-timing`, `make ir-share` | flat timing of both levels, the sensor interface in every mode and corner, and the shared IR drop |
@@ -96,20 +96,27 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- The top's clock tree: the trunk, the partitions' own feed and the balance of the
-  mean arrivals are in, but each clock gate's 256 registers are spread over the band,
-  so arrivals inside a gated branch spread by about 240 ps and hold repair stops at its
-  buffer limit (`runs/top_clock.rst`). The top has no routing, GDS or layout sign-off
-  yet, and so flat timing, the sensor interface timing, the top's scan and reset
-  simulations on its final netlist and the shared IR drop have not run.
-- The partition's detailed routing leaves tens of thousands of router violations
-  after its first passes, and its ECO stage stops (RSZ-0074) on the extracted setup
-  miss of 115.7 ps, so its GDS was made by hand from the routed database
-  (`runs/partition_route.rst`); the cause of the violations is not settled.
-- The partition's whole `signoff run` has not run on a routed database; its lock,
-  size, design, bench and coverage checks pass. Every open check is listed in
-  `signoff/pending` with its figure and cause.
-- The partition is about twice the planned cell count, so its outline is 139.32 x
-  118.26 um instead of about 115 x 95 um.
-- The mutant check passes at its bar: 26 of 30 and 18 of 20. The survivors are in
-  the partitions' bank engines, table entries and pipeline reset.
+- Detailed routing: each level ends one router pass with thousands of violations
+  (partition 33,114 markers, top 10,119), so routing, DRC and LVS fail at both levels.
+  At the top 81% of the markers lie in the two dense cell clusters of the band, whose
+  placement density should come down; in the partition 64% lie between the two south
+  SRAMs, where the cell density is no higher than elsewhere, and the cause is not
+  settled (`runs/partition_route.rst`, `runs/top_route.rst`).
+- Setup: the partition misses by 115.7 ps at SS after extraction (met at global route),
+  the top by 161.5 ps on input-port paths into clock-gate enables. Post-route repair
+  stops at RSZ-0074 on both levels, so the ECO stage passes the routed databases on
+  unchanged.
+- Hold at the top's FF corner (-66.3 ps) and the clock slew and port skew of the depth
+  channels' arrival registers, which the placer put at the die's south edge despite the
+  soft blockages; a hard blockage over the edge rows is the next step.
+- Flat timing fails at the boundary (setup -54.5 ps, hold -28.6 ps), which the top on
+  the partition's views does not show.
+- equiv and rtl at the top: the stitched chains feed the partitions' `scan_in` pins
+  from top flops, where the RTL ties them to the ports.
+- The partition is about twice the planned cell count; the outlines that 53%
+  utilization gives are in the design plan (outlines for the limits) and are not
+  built yet.
+- Power and IR drop rest on the SRAMs' Liberty power and, at the top, on the
+  partition's own run (estimates).
+- The mutant check passes with little margin: in this pass the partition caught 90.0%
+  and 70.0% (the bar is 85% and 70%), the top 86.7% and 90.0%.
