@@ -54,6 +54,12 @@ The partition's abstract LEF and its SS, TT and FF timing models are built by
 ``make partition-views`` from the partition's final database with its extracted
 parasitics, one corner in each OpenROAD session and without a driving cell on the
 clock port, and ``make partition-final`` streams its GDS. The sensor's views are in
-``views/``. The top has no clock tree, routing or GDS yet, and the partition's
-routing still has router violations, so this hand-off is not complete and is not
-signed off. ``signoff/pending`` lists every open check.
+``views/``. ``make top-final`` builds the top's database, netlist, SPEF and GDS
+(``build/hiz/6_final.*``), with the partitions' GDS merged in. Both levels still carry
+router violations and miss timing (``top_route`` and ``partition_route`` run records),
+so this hand-off is not complete and is not signed off. ``signoff/pending`` lists every
+open check.
+
+The top's clock latency at its registers is about 581 ps at SS, 447 ps at TT and
+369 ps at FF (sign-off's mean arrival, commit ``909f0ca``); the port budgets above
+count from it.

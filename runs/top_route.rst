@@ -198,5 +198,9 @@ IR_TOP_REPORT=build/signoff/hiz_fix/report.json``) passed: VDD 0.794% in the
 partition and 0.638% at the top, 1.432% of the 3% together, and VDD_SNS 0.111% of
 its 2%; ``make ir-share-bad`` failed both bad inputs, as it must.
 
-The drc check cuts the top into 360 windows and, at 10 jobs beside the other runs,
-checked about 2.5 windows a minute: DRC_STATUS.
+The drc check (``--only drc``, 10 jobs, 3,565 s) ran the kit's deck on 360 of the die's
+1,800 windows, drawn by the command, and 18 of its 21 items failed: M4 spacing (1,455
+and 668 markers) and bends (852), M5 spacing (372), and smaller counts on M2, M3, M6
+and V3, most of them at the band's two clusters, where the router's markers are. It
+also counted 376,013 markers in 17 rules that the kit's stock blocks break too, which
+it does not judge.

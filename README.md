@@ -55,7 +55,10 @@ The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-o
 tool's lock, design, bench, coverage and mutant checks, places the partition and checks
 its constraints and floorplan targets, and runs the early sign-off checks on both
 levels, and checks the top's floorplan targets. It ends with a line `N passed,
-N failed`. A clean clone of commit a18510d ran it with `THREADS=4 SIGNOFF_JOBS=3` beside a routing run and an empty home folder, and gave 11 passed, 0 failed in 29.3 minutes; with the default 8 threads and 6 sign-off jobs on an idle machine it took 18.6 minutes at commit 1bfb520.
+N failed`. A clean clone of commit 37f9c68 ran it with `THREADS=3 SIGNOFF_JOBS=2`, an
+empty home folder and a 10-job sign-off run beside it, and gave 11 passed, 0 failed
+in 37.3 minutes; with the default 8 threads and 6 sign-off jobs on an idle machine it
+took 18.6 minutes at commit 1bfb520.
 
 | Command | Result |
 |---|---|
