@@ -36,7 +36,7 @@ own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing
 
 # Layout pictures of the placed levels, committed under runs/
 .PHONY: pictures
-pictures: runs/hiz_partition_place.png runs/hiz_place.png
+pictures: runs/hiz_partition_place.png runs/hiz_place.png runs/hiz_partition_route.png runs/hiz_grt.png runs/hiz_route.png
 
 runs/hiz_partition_place.png: build/hiz_partition/3_place.odb scripts/layout_picture.py
 	PICTURE_ODB=$< PICTURE_DEF=build/hiz_partition/3_place.def openroad -no_init -no_splash -exit scripts/write_def.tcl > build/hiz_partition/picture.log 2>&1
@@ -45,3 +45,16 @@ runs/hiz_partition_place.png: build/hiz_partition/3_place.odb scripts/layout_pic
 runs/hiz_place.png: build/hiz/3_place.odb build/hiz_partition/views/hiz_partition.lef scripts/layout_picture.py
 	PICTURE_ODB=$< PICTURE_DEF=build/hiz/3_place.def openroad -no_init -no_splash -exit scripts/write_def.tcl > build/hiz/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/hiz/3_place.def $@ build/hiz_partition/views/hiz_partition.lef views/droop_sensor.lef
+
+# Pictures of the routed levels, from the final stage's DEF, and of the top
+# after global routing
+runs/hiz_partition_route.png: build/hiz_partition/6_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/hiz_partition/6_final.def $@
+
+runs/hiz_grt.png: build/hiz/5_1_grt.odb build/hiz_partition/views/hiz_partition.lef scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_DEF=build/hiz/5_1_grt.def openroad -no_init -no_splash -exit scripts/write_def.tcl > build/hiz/picture_grt.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/hiz/5_1_grt.def $@ build/hiz_partition/views/hiz_partition.lef views/droop_sensor.lef
+
+runs/hiz_route.png: build/hiz/6_final.odb build/hiz_partition/views/hiz_partition.lef scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/hiz/6_final.def $@ build/hiz_partition/views/hiz_partition.lef views/droop_sensor.lef
+

@@ -176,6 +176,14 @@ GDS and the four timing reports, with the same figures as the database made by h
 above, and ``make partition-views`` wrote the SS, FF and TT views from it, one corner
 a session.
 
+The partition's clock tree database is older than the last changes to
+``flow/lib/cts.tcl`` (the top's trunk and gate hooks, a caught hold repair and an
+optional buffer limit). None of them acts on the partition, which has no hook file,
+no buffer limit and no repair error, so these runs kept that database with ``make -o
+build/hiz_partition/stamps/cts`` rather than route the block again; a build from a
+clean checkout builds the tree again with the current script. That the two trees are
+equal rests on reading the script, not on a run.
+
 Where the router's markers lie
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,7 +7,9 @@ Overflow is global routing's, and DRC is the detailed router's violation count.
 
 ``signoff.csv`` beside this table holds the main figures of each level's last whole
 sign-off run. It is generated: ``signoff run signoff/NAME.toml --record`` writes it,
-and it is committed as written, for the sign-off command's ``record`` check.
+and it is committed as written, for the sign-off command's ``record`` check. The layout
+pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl`` and
+``scripts/layout_picture.py``.
 
 .. list-table::
    :header-rows: 1
