@@ -116,6 +116,14 @@ down to y = 3.5 um, so these registers see a clock slew of 656 ps, which fails t
 sign-off's slew and minimum pulse width checks at 14 pins. The next run needs a hard
 blockage over the edge rows and channels, with the port buffers in the band.
 
+A trial after this run, on commit ``a10b50c`` with two uncommitted edits (a hard
+placement blockage over the south margin rows and a placement density of 0.35 in place
+of 0.55), stopped in placement: the legaliser could not move 458 cells, mostly the
+port buffers that ``buffer_ports`` puts beside the south pins, the 120 um up to the
+band (``DPL-0036``; its limit is 100 rows, 27 um). A hard blockage therefore needs the
+port buffers placed at the band's edge before legalization. The trial did not reach
+the clock tree, so the lower density is not judged yet.
+
 The layout pictures are ``hiz_place.png`` (placed), ``hiz_grt.png`` (after global
 routing, with the two clusters) and ``hiz_route.png`` (routed and filled).
 
