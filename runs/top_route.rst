@@ -161,7 +161,7 @@ with their SPEFs:
 - ``make top-check-final``: all 55 of the top's floorplan targets met on the final
   database (aspect 2.00, channels 9.288 um, pin order, sensor keep-out, chains).
 
-Each check was also run on its bad input in the same session, and each failed as it
+Each check was also run on its bad input after these runs, and each failed as it
 must: ``make scan-sim-bad`` (a chain cut in the partition's final netlist),
 ``make flat-timing-bad`` (a partition SPEF without nets: 351,368 drivers without
 parasitics), ``make sensor-timing-bad`` (a sensor view with a late enable: setup -238.0

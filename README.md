@@ -32,7 +32,7 @@ and `runs/hiz_place.png`, the routed top `runs/hiz_route.png`.*
 | | | top, extracted: WNS -161.5 ps, TNS -1,528.9 ps, on input-port paths into clock-gate enables | `runs/top_route.rst`, commit 909f0ca |
 | Hold, every mode and corner | >= 0 | partition +5.1 ps (FF); top -66.3 ps (FF), the depth channels' input registers | same |
 | Flat timing, both levels | WNS >= 0 | func SS setup -144.0 ps (TNS -46,357 ps, 2,134 endpoints), hold -15.3 ps at SS and -95.9 ps at FF; across the boundary -54.5 ps setup, -28.6 ps hold | `make flat-timing`, commit 909f0ca |
-| Throughput | 256 pixels tested per cycle | 256 | `signoff run signoff/hiz.toml`, goals, commit a18510d |
+| Throughput | 256 pixels tested per cycle | 256 | `signoff run signoff/hiz.toml`, goals, commit 909f0ca |
 | Query latency | at most 11 cycles | 9 | same |
 | Partition utilization | 53% | 50.8% (cells, taps and SRAMs over the core, fill left out) | `make partition-check-final`, commit 64d26fa |
 | Partition aspect | within 1.3:1 | 1.18 (139.32 x 118.26 um) | same |
