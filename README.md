@@ -58,7 +58,7 @@ levels, and checks the top's floorplan targets. It ends with a line `N passed,
 N failed`. A clean clone of commit 37f9c68 ran it with `THREADS=3 SIGNOFF_JOBS=2`, an
 empty home folder and a 10-job sign-off run beside it, and gave 11 passed, 0 failed
 in 37.3 minutes; with the default 8 threads and 6 sign-off jobs on an idle machine it
-took 18.6 minutes at commit 1bfb520.
+took 19.6 minutes at commit a45a5fa (11 passed, 0 failed).
 
 | Command | Result |
 |---|---|
