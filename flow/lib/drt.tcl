@@ -18,8 +18,11 @@ if {![info exists detailed_route_iterations]} {
     set detailed_route_iterations 64
 }
 
+# Write the markers after every pass, so that a run stopped part-way still
+# shows where its markers lie
 detailed_route -output_drc $build_dir/reports/drt_drc.rpt \
     -output_maze $build_dir/reports/drt_maze.log \
+    -drc_report_iter_step 1 \
     -droute_end_iter $detailed_route_iterations -verbose 1
 
 # Keep the routing before the fill, which a later failure would lose
