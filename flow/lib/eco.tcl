@@ -191,38 +191,16 @@ write_db $build_dir/5_3_eco_placed.odb
 
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin that no edit touched (trial 6 of
-# the top, three times on one scan flop's SI pin, 45 minutes in). The wires of
-# every net on that pin's cell are then ripped up too, keeping their guides,
-# and the router starts again once. That did not cure trial 6.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-            -droute_end_iter $eco_route_iterations -verbose 1} message]} {
-        break
-    }
-    set log_text ""
-    if {[file exists $build_dir/5_3_eco.log]} {
-        set channel [open $build_dir/5_3_eco.log]
-        set log_text [read $channel]
-        close $channel
-    }
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $log_text]
-    if {$attempt == 2 || ![string match *DRT-1231* $message] || ![llength $found]} {
-        error $message
-    }
-    set pin_name [lindex $found end]
-    set inst_name [file dirname $pin_name]
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst_name [string map {\\ {}} $inst_name]
-        set inst [[ord::get_db_block] findInst $inst_name]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: $message, and no cell $inst_name"
-    }
+# the top, three times on one scan flop's SI pin at the start of its third
+# pass). Ripping up that cell's nets and starting again in the session did
+# not cure it. The stage then destroys every signal wire, keeps the guides,
+# and routes the whole block from them, as the detailed-routing stage did
+# without that error. A block can ask for that from the start with
+# eco_route_from_guides in flow/<block>/eco_route.tcl.
+proc rip_up_signal_wires {} {
     set ripped 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set wire [$net getWire]
@@ -231,8 +209,32 @@ for {set attempt 1} {1} {incr attempt} {
             incr ripped
         }
     }
-    puts "eco: router attempt $attempt stopped at $pin_name, $ripped nets of $inst_name ripped up"
-    puts $summary "eco: router attempt $attempt stopped at $pin_name, $ripped nets of $inst_name ripped up"
+    return $ripped
+}
+
+if {![info exists eco_route_from_guides]} {
+    set eco_route_from_guides 0
+}
+set routed 0
+if {!$eco_route_from_guides} {
+    if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+            -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        puts $summary "eco: router stopped: $message"
+    } else {
+        set routed 1
+    }
+}
+if {!$routed} {
+    set ripped [rip_up_signal_wires]
+    puts "eco: $ripped nets ripped up and routed again from their guides"
+    puts $summary "eco: $ripped nets ripped up and routed again from their guides"
+    flush $summary
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+        -drc_report_iter_step 1 \
+        -droute_end_iter $eco_route_iterations -verbose 1
 }
 filler_placement $filler_cells
 global_connect

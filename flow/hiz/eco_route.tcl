@@ -1,0 +1,8 @@
+# Top ECO routing settings
+
+# Route from the guides
+# In trial 6 the router's first pass over the repaired database left 13,845
+# violations, more than the 10,089 of the first pass from the guides, and its
+# third pass stopped with DRT-1231. Routing every net again from its guides
+# took 73 minutes in the routing stage and converged.
+set eco_route_from_guides 1
