@@ -14,13 +14,3 @@
 # 45 minutes. At 0.25 and 0.2 it converges in 12 rounds and setup repair
 # reaches +16.6 ps.
 set route_adjustments {M2 0.25 M3 0.2 M4-M6 0.15}
-
-# Table region
-# In run a734267, 64% of the router's markers lay between x = 30 and 100 um
-# and y = 20 and 60 um, 17% of the core, where the cell density is that of the
-# rest of the core but the table's wiring is denser. M2 and M3 keep back more
-# there, so that global routing takes through wires up or around it.
-set route_region_adjustments {
-    {30 20 100 60} M2 0.45
-    {30 20 100 60} M3 0.4
-}

@@ -29,15 +29,6 @@ foreach {layers fraction} $route_adjustments {
     set_global_routing_layer_adjustment $layers $fraction
 }
 
-# Extra capacity kept back in a region, as {{X1 Y1 X2 Y2} LAYER FRACTION ...}
-# in um, where the router's markers cluster although the layer's usage there
-# looks moderate
-if {[info exists route_region_adjustments]} {
-    foreach {box layer fraction} $route_region_adjustments {
-        set_global_routing_region_adjustment $box -layer $layer -adjustment $fraction
-    }
-}
-
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/reports/grt_congestion.rpt
