@@ -57,23 +57,25 @@ proc register_latency {} {
     return [expr {$total / max($count, 1)}]
 }
 
-# Largest rising max_clock_tree_path of a timing view, in ps
+# Mean register clock arrival inside a partition, from its timing view, in ps
+# The view gives the earliest and latest register arrivals as the rising
+# min_clock_tree_path and max_clock_tree_path on clk, and their midpoint
+# stands in for the mean, as in the port budgets (make budgets). Balancing
+# the top to the latest register instead (design review C2) left the top's
+# registers about 70 ps after the partitions' mean in trial 6.
 proc view_insertion_delay {liberty} {
     set channel [open $liberty]
     set text [read $channel]
     close $channel
-    set largest ""
-    foreach {match body} [regexp -all -inline {timing_type : max_clock_tree_path;(.*?)\n\s*\}\s*\n\s*\}} $text] {
-        foreach {value_match value} [regexp -all -inline {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $body] {
-            if {$largest eq "" || $value > $largest} {
-                set largest $value
-            }
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            error "clock: no rising $type in $liberty"
         }
+        lappend values $value
     }
-    if {$largest eq ""} {
-        error "clock: no max_clock_tree_path in $liberty"
-    }
-    return $largest
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 # Registers behind the clock gates, found forward through the buffers
@@ -351,14 +353,15 @@ proc delay_clock_inputs {names stage} {
     estimate_parasitics $::clock_estimate
 }
 
-# Latest clock arrival at the partitions' registers, in ps
+# Mean clock arrival at the partitions' pins and registers, in ps
 proc partition_register_latency {insertion} {
     global block_clock_iterms block_clock_pin
-    set pin_arrival 0.0
+    set total 0.0
     foreach iterm $block_clock_iterms {
         set name "[[$iterm getInst] getName]/$block_clock_pin"
-        set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
     }
+    set pin_arrival [expr {$total / max([llength $block_clock_iterms], 1)}]
     return [list $pin_arrival [expr {$pin_arrival + $insertion}]]
 }
 
