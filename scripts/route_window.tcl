@@ -4,7 +4,8 @@
 # ROUTE_SRC is a database, ROUTE_WINDOW the window in um (x0 y0 x1 y1),
 # ROUTE_ADJ pairs of layers and fractions for global routing, ROUTE_ITER the
 # router's last pass, ROUTE_TAG the report name; ROUTE_PAD pads every cell by
-# that many sites, and ROUTE_NO_NDR takes the non-default rules off.
+# that many sites, ROUTE_NO_NDR takes the non-default rules off, and
+# ROUTE_MIN_LAYER replaces the block's lowest signal layer.
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
 set tag $::env(ROUTE_TAG)
@@ -44,6 +45,9 @@ if {[info exists ::env(ROUTE_PAD)] && $::env(ROUTE_PAD) > 0} {
 }
 
 # Route
+if {[info exists ::env(ROUTE_MIN_LAYER)]} {
+    set min_routing_layer $::env(ROUTE_MIN_LAYER)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 foreach {layers fraction} $::env(ROUTE_ADJ) {
     set_global_routing_layer_adjustment $layers $fraction
