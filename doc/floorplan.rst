@@ -410,8 +410,11 @@ The clock tree is built from LVT buffers on M4 to M7 (``flow/hiz/clock.tcl`` and
   mean arrival.
 - Whichever side is early is then delayed below the taps: the top's two stages of
   every quarter, or each partition's own buffer, until the top's registers are
-  clocked when the partitions' registers are (the partitions' pin arrival plus the
-  rising insertion delay of the SS view).
+  clocked when the partitions' registers are on average: the partitions' mean pin
+  arrival plus the midpoint of the SS view's rising minimum and maximum clock tree
+  paths, the mean that the port budgets count from. Until commit ``329f6ef`` the
+  target was the latest pin plus the maximum path, the partitions' latest register,
+  and trial 6 was built so.
 
 The earlier tree (run ``909f0ca``) fed the partitions from a buffer beside the clock
 port, apart from the trunk, and delayed both sides to about 645 ps at SS. A boundary
