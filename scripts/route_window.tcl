@@ -5,7 +5,8 @@
 # ROUTE_ADJ pairs of layers and fractions for global routing, ROUTE_ITER the
 # router's last pass, ROUTE_TAG the report name; ROUTE_PAD pads every cell by
 # that many sites, ROUTE_NO_NDR takes the non-default rules off, and
-# ROUTE_MIN_LAYER replaces the block's lowest signal layer.
+# ROUTE_MIN_LAYER replaces the block's lowest signal layer; ROUTE_NO_M2_RAILS
+# takes the M2 supply rails out, leaving the supply vias.
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
 set tag $::env(ROUTE_TAG)
@@ -37,6 +38,25 @@ foreach net [$block getNets] {
     }
 }
 puts "route_window: removed $removed cells and $dropped nets, [llength [$block getInsts]] cells left"
+
+# Take out the M2 rails
+if {[info exists ::env(ROUTE_NO_M2_RAILS)]} {
+    set rails 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+                    odb::dbSBox_destroy $box
+                    incr rails
+                }
+            }
+        }
+    }
+    puts "route_window: $rails M2 rail shapes taken out"
+}
 
 # Pad and legalise
 if {[info exists ::env(ROUTE_PAD)] && $::env(ROUTE_PAD) > 0} {
