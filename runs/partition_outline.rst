@@ -199,3 +199,45 @@ end-of-line keep-out, 1,286 shorts, 1,075 spacing). The fifth pass ended at 3,52
 the sixth was under way when the session ended, so the run has no routed database and
 whether the schedule converges is not known. The top's first pass in the same session ended at 10,089, and the top
 converged in five passes (trial 6 in the top port record).
+
+Run J: run I's global route, routed again
+-----------------------------------------
+
+Run J took run I's global-route database and ran the routing stage again at 8 threads
+(commit ``3b7451d``, whose routing stage also writes the router's marker report after
+every pass). Its first pass ended at 32,298 violations, exactly run I's count at 7
+threads, in 31.6 minutes against 41.
+
+Trials against the markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials below were judged at global routing or on the routing window of 40 x 30 um
+in the table (x 40 to 80 um, y 25 to 55 um, ``scripts/route_window.tcl``, run I's
+clock-tree database, one router pass at 3 threads). In the window the markers lie
+all over, about two per square micron, and most are end-of-line keep-out and shorts
+on M2. Each end-of-line keep-out between two line ends is reported three times (the
+area and its two edges), between wires of two nets whose tips stand 26 nm apart.
+
+==========================================  ==================  =========================
+Trial                                       Markers after the   Result
+                                            window's pass
+==========================================  ==================  =========================
+W0: as run I                                2,430               reference
+W1: M1 open to signal routing               2,564               worse, 177 um on M1
+W2: M2 supply rails taken out               2,457               no gain
+==========================================  ==================  =========================
+
+Trial K kept back 0.45 of M2 and 0.4 of M3 in the table region (x 30 to 100 um, y 20
+to 60 um) on run I's clock-tree database, so that global routing would take through
+wires up or around it. Global routing converged after 50 extra rounds with no
+overflow, and moved wire up (M4 53.5%, M5 43.3%, M6 34.9% of their capacity, against
+43.6%, 31.4% and 22.1% in run I), but setup before repair fell to -215.2 ps at 1,754
+endpoints (run I -43.3 ps), into the SRAMs' write data, and the repair's reroute
+stopped with ``GRT-0183`` (heap underflow) on a table entry's gated clock root. The
+setting was taken out again.
+
+Padding only the table's cells was tried in global placement: the 9,769 cells that
+run I had placed in that region were given one site on each side with
+``set_placement_padding -instances``. The global placer gave the same placement area
+(5,567.66 um2, +0.88%) and the same density map within a few points, so it does not
+read that padding, and the trial went no further.
