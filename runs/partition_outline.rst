@@ -205,8 +205,27 @@ Run J: run I's global route, routed again
 
 Run J took run I's global-route database and ran the routing stage again at 8 threads
 (commit ``3b7451d``, whose routing stage also writes the router's marker report after
-every pass). Its first pass ended at 32,298 violations, exactly run I's count at 7
-threads, in 31.6 minutes against 41.
+every pass). Its first two passes ended at 32,298 and 14,680 violations, exactly run
+I's counts at 7 threads, in 31.6 and about 52 minutes against 41 and 66. The run was
+then stopped, since the rest of its schedule would not end within the session and
+the router keeps nothing of a stopped run.
+
+The markers after the second pass (``reports/drt_drc.rpt-1.rpt``), counted by 10 um
+square, lie between x = 30 and 100 um and y = 20 and 60 um, in two columns at x = 30 to
+50 um and 70 to 100 um, with up to 876 in one square. The squares east of x = 110 um
+and north of y = 80 um hold few. Of the 14,680, 1,727 (12%) lie on one of the 233 nets
+that carry the tree builder's double-spacing rule, every one a table entry's gated
+clock root (``clknet_0_u_table.g_entry[*].u_entry.half_clk[*]``), and these nets head
+the count by net with up to 50 markers each. The supply nets are on 868.
+
+.. code-block:: text
+
+   y \ x  20    30    40    50    60    70    80    90   100
+    60    89   412   394   263   224    33    22     8     2
+    50    91   580   616   154   285   700   202    99    26
+    40    45   431   876   178   216   761   630   325    65
+    30    24   709   454   154   228   526   449   259    70
+    20    17   160   298    69   262   214   387   184    28
 
 Trials against the markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
