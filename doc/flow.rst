@@ -222,7 +222,10 @@ Routing
 
 Global routing uses M2 to the block's top layer (M6 in the partition, M7 at the top),
 and the clock nets M4 and up. Each block may keep some capacity back on its layers in
-``flow/<block>/route.tcl`` (``route_adjustments``). After the first pass, slew, setup
+``flow/<block>/route.tcl`` (``route_adjustments``). The stage takes the tree builder's
+double-spacing rule off the clock nets first: in partition run J the 233 gated clock
+roots that carried it were on 12% of the router's markers after its second pass, and
+global routing stopped with GRT-0183 on such a net in two partition trials. After the first pass, slew, setup
 and hold are repaired on the global-route parasitics with SS and FF loaded, the cells
 are legalized and the routes patched incrementally. The stage reports congestion in
 its log and timing in ``reports/grt_func.txt`` and ``reports/grt_shift.txt``. Judge a
@@ -231,7 +234,9 @@ and timing nearly met.
 
 Detailed routing follows the guides, then the rows are filled with decap and filler
 cells of every threshold voltage flavor. ``reports/drt_summary.txt`` gives the router's violations
-left. The kit's technology LEF has no antenna rules, so ``check_antennas`` finds
+left, and ``reports/drt_drc.rpt-N.rpt`` its markers after each pass, so that a run
+stopped part-way still shows where they lie. The router keeps nothing else of a stopped
+run, so a block whose routing takes longer than a session cannot be routed in pieces. The kit's technology LEF has no antenna rules, so ``check_antennas`` finds
 nothing. It runs so that a change of kit would show them.
 
 ECO and final
@@ -240,17 +245,17 @@ ECO and final
 The ECO stage extracts the routed database in a session of its own, because
 ``extract_parasitics`` drops the router's patches from the database in memory, and
 times the functional mode on that SPEF at SS and FF. If nothing misses, the database
-is passed on unchanged. Otherwise fillers are removed, ``repair_timing`` mends setup,
-and hold is repaired to the margin only where hold misses; only the new and resized
-cells are legalized (the rest are locked around ``detailed_placement``), the wires of
-every net whose pins changed or moved are removed, and those nets are routed again
-before the rows are filled once more. A repair that changed no net, one that still
-leaves a setup or hold miss, or a setup repair that stops with an error while hold is
-met, passes the routed database on unchanged, because routing even a few changed nets
-costs the router a pass over the whole block (25 minutes at the top). On both levels
-the setup repair stops with RSZ-0074 (a net's global route found at one of its pins)
-on the routed database, so both ECO stages pass their databases on
-(``runs/partition_route.rst``, ``runs/top_route.rst``).
+is passed on unchanged. Otherwise fillers are removed, ``repair_design`` mends slew,
+``repair_timing`` mends setup, and hold is repaired to the margin only where hold
+misses. Only the new and resized cells are legalized (the rest are locked around
+``detailed_placement``), the wires of every net whose pins changed or moved are
+removed, and the global routes are patched. A repair that gained nothing passes the
+routed database on. The stage then routes the changed nets. The router can stop with
+DRT-1231 (a pin without an access point) on a pin that no edit touched, as it did three
+times at one scan flop's SI pin in trial 6 of the top. The stage then removes every
+signal wire and routes the block again from its guides. The top does that from the
+start (``flow/hiz/eco_route.tcl``), because its router's first pass over the repaired
+database left more violations (13,845) than the first pass from the guides (10,089).
 ``reports/eco_summary.txt`` gives the slacks before and after the repair and what the
 stage did.
 
