@@ -404,6 +404,13 @@ The clock tree is built from LVT buffers on M4 to M7 (``flow/hiz/clock.tcl`` and
   through a BUFx16f of its own beside the pin, so that its edge is sharp at every
   corner. A path between a partition and the band registers beside it therefore
   shares the clock path from the port down to that tap.
+- Every leaf wider than the cluster diameter (40 um) is split into copies of its
+  buffer, fed from the same net, one for each slice of its registers. The tree
+  builder had left leaves of up to 130 um along the band in trial 6, and one of the
+  skid register's leaves gave 103.8 ps of clock slew at TT (at most 60). On trial 6's
+  clock-tree database the split took the worst register clock slew at SS on
+  placement estimates from 106.8 to 65.5 ps (98 leaves split, a trial session, not
+  yet a run of the stage).
 - The gated branches are balanced against each other: each gate whose registers
   are clocked more than 15 ps before the latest branch's gets delay buffers ahead of
   its clock pin, and the free-register stages are delayed to the gated registers'
