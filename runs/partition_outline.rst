@@ -260,3 +260,23 @@ run I had placed in that region were given one site on each side with
 ``set_placement_padding -instances``. The global placer gave the same placement area
 (5,567.66 um2, +0.88%) and the same density map within a few points, so it does not
 read that padding, and the trial went no further.
+
+Run L: the clock nets without their spacing rule
+------------------------------------------------
+
+Run L took run I's clock-tree database and global-routed it with the tree builder's
+double-spacing rule taken off the 233 clock nets that carried it (commit ``fbc91b7``,
+11 threads). Global routing gave run I's picture (790,955 units of demand against
+799,872, no overflow, 547,164 um of wire) and ended at +30.2 ps setup and +10.1 ps hold
+after its repairs. The router's passes took a fraction of their time:
+
+==========  ===========================  ===========================
+Pass        Run I/J (violations, time)   Run L (violations, time)
+==========  ===========================  ===========================
+1           32,298, 4 h 06 min CPU       23,424, 1 h 14 min CPU
+            (31.6 min at 8 threads)      (7.4 min at 11 threads)
+2           14,680 (52 min at 8)         8,912 (8.9 min at 11)
+==========  ===========================  ===========================
+
+The router's time went mostly to the worker regions that held those nets, since the
+CPU time of a pass does not depend on the thread count.
