@@ -278,5 +278,6 @@ Pass        Run I/J (violations, time)   Run L (violations, time)
 2           14,680 (52 min at 8)         8,912 (8.9 min at 11)
 ==========  ===========================  ===========================
 
-The router's time went mostly to the worker regions that held those nets, since the
-CPU time of a pass does not depend on the thread count.
+A pass's CPU time does not follow the thread count (run J repeated run I's counts at
+8 threads against 7), so the gain in time comes from the rule's removal. Where in the
+router the rule cost that time was not examined.
