@@ -32,6 +32,12 @@ set macro_clock_pin clk
 set repair_corners {SS FF}
 set hold_margin 10
 
+# Setup is repaired at global routing with a margin. In trial 6 the worst
+# pixel_data output met by 4.8 ps on global-route parasitics and missed by
+# 95.4 ps once extracted, behind a BUFx2 port buffer that drove 70.3 fF of
+# pin wire, which the repair at global route had no reason to upsize.
+set setup_margin 50
+
 # The top's scan chains run between registers of different branches, and
 # about 3,500 shift paths miss hold by up to 85 ps at FF before repair. The
 # first round stopped at repair_timing's default buffer limit (RSZ-0060)
