@@ -278,6 +278,18 @@ Pass        Run I/J (violations, time)   Run L (violations, time)
 2           14,680 (52 min at 8)         8,912 (8.9 min at 11)
 ==========  ===========================  ===========================
 
+The router then converged in twelve passes and 2,058 s in all (18.5 GB), with no
+violation left:
+
+.. code-block:: text
+
+   pass 1 violations 23424      pass 7  violations 15
+   pass 2 violations 8912       pass 8  violations 2
+   pass 3 violations 8561       pass 9  violations 1
+   pass 4 violations 845        pass 10 violations 1
+   pass 5 violations 161        pass 11 violations 1
+   pass 6 violations 29         pass 12 violations 0
+
 A pass's CPU time does not follow the thread count (run J repeated run I's counts at
 8 threads against 7), so the gain in time comes from the rule's removal. Where in the
 router the rule cost that time was not examined.
