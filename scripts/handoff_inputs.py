@@ -15,7 +15,8 @@ CHAIN = [
     ("grt", "4_cts.odb", "5_1_grt.odb"),
     ("drt", "5_1_grt.odb", "5_2_route.odb"),
     ("eco", "5_2_route.odb", "5_3_eco.odb"),
-    ("final", "5_3_eco.odb", "6_final.odb"),
+    ("eco2", "5_3_eco.odb", "5_4_eco.odb"),
+    ("final", "5_4_eco.odb", "6_final.odb"),
 ]
 FINAL = ["6_final.odb", "6_final.v", "6_final.def", "6_final.spef", "6_final.gds", "6_final.lefs"]
 CORNERS = ["ss", "tt", "ff"]

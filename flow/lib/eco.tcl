@@ -16,7 +16,10 @@ if {![info exists eco_route_iterations]} {
     set eco_route_iterations 64
 }
 
-set source_stage 5_2_route
+# The first round reads the routed database, a second the first round's
+set source_stage [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "5_2_route"}]
+set target_stage [expr {[info exists ::env(FLOW_ECO_TARGET)] ? $::env(FLOW_ECO_TARGET) : "5_3_eco"}]
+set tag [expr {$target_stage eq "5_3_eco" ? "eco" : "eco2"}]
 read_db $build_dir/$source_stage.odb
 read_corner_libraries $repair_corners
 set ::clock_tree_built 1
@@ -34,18 +37,18 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/$source_stage.spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set summary [open $build_dir/reports/eco_summary.txt w]
+set summary [open $build_dir/reports/${tag}_summary.txt w]
 puts $summary [format "before func setup %.1f hold %.1f tns %.1f" $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 set slews [sta::max_slew_violation_count]
 puts $summary "before slew violations $slews"
 set needed [expr {$setup < 0 || $hold < 0 || $slews > 0}]
-report_mode_timing func $build_dir/reports/eco_func_before.txt
+report_mode_timing func $build_dir/reports/${tag}_func_before.txt
 
 if {!$needed} {
     puts $summary "eco: timing met on the routed database, passed on unchanged"
     close $summary
-    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
-    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
+    file mtime $build_dir/$target_stage.odb [clock seconds]
     exit
 }
 
@@ -85,10 +88,16 @@ if {$slews > 0} {
 }
 
 # Setup repair
-# It can stop with RSZ-0074 where the router left a net that differs from
-# its global route; the edits made until then stand and are routed.
+# It repairs to the block's global-route margin: in partition run L the first
+# round repaired to +0.2 ps on its estimates, and the rerouted database missed
+# by 26.6 ps once extracted. It can stop with RSZ-0074 where the router left a
+# net that differs from its global route; the edits made until then stand and
+# are routed.
+if {![info exists setup_margin]} {
+    set setup_margin 0
+}
 if {$setup < 0} {
-    if {[catch {repair_timing -setup -skip_last_gasp} message]} {
+    if {[catch {repair_timing -setup -skip_last_gasp -setup_margin $setup_margin} message]} {
         puts $summary "eco: setup repair stopped: $message"
         puts "eco: setup repair stopped: $message"
     }
@@ -118,8 +127,8 @@ puts $summary [format "after repair func setup %.1f hold %.1f tns %.1f slew viol
 if {$setup_after <= $setup + 0.5 && $hold_after <= $hold + 0.5 && $slews_after >= $slews} {
     puts $summary "eco: repair gained nothing, so its edits are dropped and the routed database passed on unchanged"
     close $summary
-    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
-    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
+    file mtime $build_dir/$target_stage.odb [clock seconds]
     exit
 }
 
@@ -137,8 +146,8 @@ dict for {name pins} $repaired {
 if {$edits == 0} {
     puts $summary "eco: repair changed no net, the routed database passed on unchanged"
     close $summary
-    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
-    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
+    file mtime $build_dir/$target_stage.odb [clock seconds]
     exit
 }
 
@@ -182,12 +191,12 @@ puts $summary "eco: $changed nets changed"
 if {$changed == 0} {
     puts $summary "eco: nothing changed, the routed database passed on unchanged"
     close $summary
-    file copy -force $build_dir/$source_stage.odb $build_dir/5_3_eco.odb
-    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
+    file mtime $build_dir/$target_stage.odb [clock seconds]
     exit
 }
 global_route -end_incremental
-write_db $build_dir/5_3_eco_placed.odb
+write_db $build_dir/${target_stage}_placed.odb
 
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin that no edit touched (trial 6 of
@@ -217,7 +226,7 @@ if {![info exists eco_route_from_guides]} {
 }
 set routed 0
 if {!$eco_route_from_guides} {
-    if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    if {[catch {detailed_route -output_drc $build_dir/reports/${tag}_drc.rpt \
             -droute_end_iter $eco_route_iterations -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
             error $message
@@ -232,12 +241,12 @@ if {!$routed} {
     puts "eco: $ripped nets ripped up and routed again from their guides"
     puts $summary "eco: $ripped nets ripped up and routed again from their guides"
     flush $summary
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    detailed_route -output_drc $build_dir/reports/${tag}_drc.rpt \
         -drc_report_iter_step 1 \
         -droute_end_iter $eco_route_iterations -verbose 1
 }
 filler_placement $filler_cells
 global_connect
-check_placement -verbose -report_file_name $build_dir/reports/eco_check.rpt
+check_placement -verbose -report_file_name $build_dir/reports/${tag}_check.rpt
 close $summary
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$target_stage.odb
