@@ -95,8 +95,10 @@ global      ``flow/lib/grt.tcl``    global routing, repair of slew, setup and ho
 route                               SS and FF on its parasitics, incremental reroute
 detailed    ``flow/lib/drt.tcl``    detailed routing along the guides, filler cells
 route
-ECO         ``flow/lib/eco.tcl``    setup and hold repair on extracted parasitics,
-                                    reroute of the changed nets only
+ECO         ``flow/lib/eco.tcl``    slew, setup and hold repair on extracted
+                                    parasitics and a reroute, in two rounds
+                                    (``5_3_eco``, then ``5_4_eco`` on the first
+                                    round's database, extracted again)
 final       ``flow/lib/final.tcl``  final database, DEF, netlist and SPEF, then
                                     ``scripts/gds.py`` and the timing of each corner
                                     (``flow/lib/final_timing.tcl``)
@@ -118,6 +120,8 @@ placement, ``THREADS=8``  477            1.0
 placement checks          67             1.2
 target check              3 to 6         0.3
 clock tree                226 to 483     1.4
+detailed route, run L,    2,058          18.5
+``THREADS=11``
 views                     20 to 30 each  0.6
 ========================  =============  ===========
 
