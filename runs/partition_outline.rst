@@ -293,3 +293,40 @@ violation left:
 A pass's CPU time does not follow the thread count (run J repeated run I's counts at
 8 threads against 7), so the gain in time comes from the rule's removal. Where in the
 router the rule cost that time was not examined.
+
+ECO rounds and the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run L's routed database missed setup once extracted, so the ECO stage ran twice (the
+second round, on the first round's database extracted again, was added for it in
+commit ``8a9ea03``; the first round ran at commit ``596bd1d`` without the repair's
+setup margin, which the second round had at 30 ps). Each round's router converged
+with no violation left.
+
+======  ===========================  ==========================  =========  ======
+Round   Before (func, SS and FF)     After repair, estimated     Nets       Time
+======  ===========================  ==========================  =========  ======
+1       setup -48.0 ps (TNS -807.6), setup +0.2, hold +1.2,      135        915 s
+        hold +1.2, 130 slew misses   36 slew misses
+2       setup -26.6 ps (TNS -538.4), setup +9.9 (the repair      267        976 s
+        hold +1.7, 33 slew misses    stopped at RSZ-0074),
+                                     28 slew misses
+======  ===========================  ==========================  =========  ======
+
+The final stage's timing, one corner and mode a session on the final SPEF:
+
+========  ==========  =========  ==========
+Mode      Corner      WNS (ps)   Hold (ps)
+========  ==========  =========  ==========
+func      SS          +2.1       +23.5
+func      FF          +322.5     +6.3
+shift     SS          +1,474.0   +24.5
+shift     FF          +1,949.8   +6.3
+========  ==========  =========  ==========
+
+The worst path runs from ``u_pipeline.s0_addr[7]`` to ``s1_pending[34]`` through 28
+levels. The slew misses that the flow's own count shows (28 after the second round,
+on its estimates) were not read path by path. The views were then written from the
+final database, one corner a session. The SS view's clock tree paths are 209.6 to
+289.3 ps (rising), against 201.2 to 282.7 ps in the clock-tree views of trial 6. The
+layout picture is ``hiz_partition_route.png``.
