@@ -267,3 +267,47 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after five passes
      - 3,184.6
      - ``top_ports.rst``
+   * - partition J, run I's global route routed again
+     - ``3b7451d``
+     - partition
+     - detailed route, two passes, stopped
+     - +22.5 (global route)
+     - 0
+     - 6.5
+     - 0
+     - 32,298, 14,680 after passes 1 and 2
+     - 5,375 (global route)
+     - ``partition_outline.rst``
+   * - partition K, table region kept back on M2 and M3
+     - ``1056bcc``
+     - partition
+     - global route, stopped at GRT-0183
+     - -215.2 (before repair)
+     - -24,815.5
+     - 
+     - 0
+     - 
+     - 
+     - ``partition_outline.rst``
+   * - partition L, clock nets without their spacing rule
+     - ``fbc91b7`` (route), ``596bd1d`` and ``8a9ea03`` (ECO rounds)
+     - partition
+     - final, views, ``signoff run``
+     - +2.1 (extracted)
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0 after twelve passes (23,424 after the first)
+     - 5,377.6 (global route)
+     - ``partition_outline.rst``
+   * - top trial 6 with the ECO from the guides
+     - ``fe82997`` (route), ``09f36a8`` (ECO)
+     - top
+     - ECO, final stage by hand
+     - -173.8 (extracted)
+     - -1,690.2
+     - 9.4 (SS), 9.5 (FF)
+     - 0
+     - 0 after seven passes of the ECO's reroute
+     - 
+     - ``top_ports.rst``
