@@ -328,3 +328,36 @@ registers. The mean clock arrival was 532.0 ps at SS, 399.9 ps at TT and 325.0 p
 The clock slew misses lie on the skid register's gated branch. The partition views were
 those of the partition's clock-tree database, so the figures at the partition pins are
 estimates. drc, lvs, antenna, levels and the function checks were not run.
+
+The ECO from the guides
+-----------------------
+
+The ECO stage of commit ``09f36a8`` routes the whole top again from its guides once
+the repair has run, rather than the changed nets alone (``flow/hiz/eco_route.tcl``).
+On trial 6's routed database (4 threads) it repaired 238 slew misses (40 cells resized,
+55 buffers), 35 setup endpoints (73 cells resized) and 200 hold endpoints (251 hold
+buffers), 759 nets in all, and went from setup -92.5 ps and hold -15.5 ps to +0.2 and
++10.0 on its own estimate. The router then converged with no violation in seven
+passes (11,030, 2,074, 1,574, 59, 4, 4, 0), in 96.8 minutes, and DRT-1231 did not
+come back. The final stage, run by hand since there is no partition GDS of this
+partition run, gave:
+
+========  ==========  =========  ===========  ==========
+Mode      Corner      WNS (ps)   TNS (ps)     Hold (ps)
+========  ==========  =========  ===========  ==========
+func      SS          -173.8     -1,690.2     +9.4
+func      FF          -6.2       -6.2         +9.5
+shift     SS          +852.8     0            +14.5
+shift     FF          +915.6     0            +9.9
+========  ==========  =========  ===========  ==========
+
+Hold is met, but setup is worse than before the ECO (-95.4 ps). The worst paths now
+run from the depth inputs into their arrival registers (``depth0_data[60]`` to
+``arrival_far[8]``, -173.8 ps): the input port drives 45.6 fF to the first buffer
+(204.6 ps), and the path holds the repair's new wire buffers and, on
+``depth1_data[6]``, two hold buffers. The repair's new nets had no parasitics
+(EST-0027, wire load models), and every net was routed again, so the estimate that
+the repair met was not the database that was extracted. 212 pins stay over the 320 ps
+slew limit at SS (``reports/final_clock_ss.txt``), most at the inputs of those wire
+buffers. Trial 7 repairs setup at global routing to a 50 ps margin, and its ECO has
+two rounds with that margin.
