@@ -65,7 +65,7 @@ $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/2_floorplan.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/2_floorplan.odb $$($(1)_MACROS) $(FLOW_LIB) flow/lib/place.tcl $$(wildcard flow/$(1)/scan.tcl) $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_blocks.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+	$$(call write_stamp,$$($(1)_DIR)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock_leaves.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_blocks.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/4_cts.odb $(FLOW_LIB) flow/lib/grt.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_blocks.tcl) $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
@@ -74,10 +74,10 @@ $$($(1)_DIR)/stamps/drt: $$($(1)_DIR)/5_1_grt.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_1_grt.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/drt.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/detail_route.tcl),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_2_route.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+	$$(call write_stamp,$$($(1)_DIR)/5_2_route.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_leaves.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/eco2: $$($(1)_DIR)/5_3_eco.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_leaves.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
