@@ -361,3 +361,31 @@ the repair met was not the database that was extracted. 212 pins stay over the 3
 slew limit at SS (``reports/final_clock_ss.txt``), most at the inputs of those wire
 buffers. Trial 7 repairs setup at global routing to a 50 ps margin, and its ECO has
 two rounds with that margin.
+
+Trial 7: the routed partition's views
+-------------------------------------
+
+Trial 7 rebuilt the top from synthesis with the views of partition run L's final
+database (commit ``8a9ea03``, 10 threads), the clock balanced to the partitions' mean
+register (design review C2), the wide leaves split, a 50 ps setup margin at global
+routing and the clock nets without the spacing rule. Synthesis gave 14,636 cells.
+
+At the clock-tree stage, 116 leaves wider than 40 um were split. The gated branches
+settled in five rounds at a spread of 24.2 ps, and the partitions' mean register came
+out at 562.1 ps (mean pin 312.6 ps plus 249.4 ps, the midpoint of the view's clock tree
+paths) against 562.8 ps for the top's registers after one delay buffer below each tap.
+The stage ended at +8.4 ps setup and +9.5 ps hold with 1,205 hold buffers. At global
+routing the top's mean and the partitions' mean lay 16 ps apart (569.5 and 553.5 ps,
+largest branch offset 20.2 ps, so no second balancing), against about 70 ps in trial 6.
+
+Global routing ended at -180.4 ps. Its worst path, from ``depth1_valid`` to its arrival
+register, had five repeaters at x = 83, 142, 93, 144 and 78 um before the register at
+179 um. Commit ``893569d`` takes every signal repeater out at the start of global
+routing, and the stage was run again (219 repeaters out): it ended at -179.8 ps, on
+``depth0_data[63]``, whose repeaters stand at x = 60, 5, 69 and 4 um along the band's
+south edge (y = 121 to 122 um) between the pin (x = 72.5 um, die edge) and the
+register (136.2, 167.7 um). The chain follows a route that leaves the pin westward to
+the die's edge channel and comes back, not a placement of the repair's own, so taking
+the repeaters out did not help. Global routing used 2.1% of M7, the layer that the
+south ports should cross the partitions on (design plan, floorplan), so capacity is
+not the cause. Why the router takes that path was not found in this session.
