@@ -384,8 +384,10 @@ register, had five repeaters at x = 83, 142, 93, 144 and 78 um before the regist
 routing, and the stage was run again (219 repeaters out): it ended at -179.8 ps, on
 ``depth0_data[63]``, whose repeaters stand at x = 60, 5, 69 and 4 um along the band's
 south edge (y = 121 to 122 um) between the pin (x = 72.5 um, die edge) and the
-register (136.2, 167.7 um). The chain follows a route that leaves the pin westward to
-the die's edge channel and comes back, not a placement of the repair's own, so taking
-the repeaters out did not help. Global routing used 2.1% of M7, the layer that the
-south ports should cross the partitions on (design plan, floorplan), so capacity is
-not the cause. Why the router takes that path was not found in this session.
+register (136.2, 167.7 um). The pin is on M7, and the global route of the pin's net
+(23 guides in ``5_1_grt.odb``) runs on M2 and M3 along the south margin (y = 3.4 to
+4.6 um) west to x = 5 um, north on M3 in the west edge channel to the band, and east on
+M2 to the first repeater, so the repeaters follow that route, and taking them out did
+not help. The partition's abstract has no obstruction on M7, and global routing used
+2.1% of M7, the layer on which the south ports should cross the partitions (design
+plan, floorplan). Why the router leaves M7 was not found in this session.
