@@ -45,7 +45,10 @@ proc wide_leaves {limit_um} {
 # of the skid register's gate spanned 120 um, and its far registers saw
 # 103.8 ps of clock slew at TT (at most 60). Each such leaf gets copies of
 # its buffer, fed from the same net, one for each slice of its registers and
-# lockup latches along its longer side, so the depth stays the same. The
+# lockup latches along its longer side, so the depth stays the same. A slice
+# spans at most the limit: slices of equal count left a far register with
+# the others in partition run M, whose second ECO round then met the first
+# round's copy under the same name. The
 # clock-tree stage also moves the first buffer to its slice; the ECO stage,
 # which locks the cells it keeps, leaves it where it is.
 proc split_wide_leaves {limit_um {move_first 1}} {
@@ -55,18 +58,39 @@ proc split_wide_leaves {limit_um {move_first 1}} {
     foreach leaf [wide_leaves $limit_um] {
         lassign $leaf buffer sinks axis span
         set sinks [lsort -integer -index $axis $sinks]
-        set slices [expr {int(ceil(double($span) / $limit))}]
-        set size [expr {int(ceil(double([llength $sinks]) / $slices))}]
+
+        # Cut the sorted sinks wherever a slice would grow past the limit, so
+        # that a far register gets a slice of its own
+        set groups {}
+        set group {}
+        set start ""
+        foreach sink $sinks {
+            set position [lindex $sink $axis]
+            if {$start ne "" && $position - $start > $limit} {
+                lappend groups $group
+                set group {}
+                set start ""
+            }
+            if {$start eq ""} {
+                set start $position
+            }
+            lappend group $sink
+        }
+        lappend groups $group
         set feed [[$buffer findITerm A] getNet]
-        for {set slice 0} {$slice * $size < [llength $sinks]} {incr slice} {
-            set group [lrange $sinks [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
+        set slice 0
+        foreach group $groups {
             set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
             set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]] / [llength $group])}]
             if {$slice == 0} {
+                incr slice
                 if {$move_first} {
                     $buffer setLocation $centre_x $centre_y
                 }
                 continue
+            }
+            while {[$design findInst clkbuf_split_[$buffer getId]_$slice] ne "NULL"} {
+                incr slice
             }
             set name clkbuf_split_[$buffer getId]_$slice
             set copy [odb::dbInst_create $design [$buffer getMaster] $name]
@@ -81,7 +105,9 @@ proc split_wide_leaves {limit_um {move_first 1}} {
             }
             $copy setLocation $centre_x $centre_y
             $copy setPlacementStatus PLACED
+            incr slice
         }
+        set slices [llength $groups]
         puts [format "clock: leaf %s spans %.1f um, split in %d" [$buffer getName] [expr {$span / double([$design getDbUnitsPerMicron])}] $slices]
         incr split
     }
