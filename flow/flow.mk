@@ -74,10 +74,10 @@ $$($(1)_DIR)/stamps/drt: $$($(1)_DIR)/5_1_grt.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_1_grt.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/drt.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/detail_route.tcl),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_2_route.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_leaves.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+	$$(call write_stamp,$$($(1)_DIR)/5_2_route.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/eco2: $$($(1)_DIR)/5_3_eco.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_leaves.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))

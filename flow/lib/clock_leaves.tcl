@@ -46,11 +46,10 @@ proc wide_leaves {limit_um} {
 # 103.8 ps of clock slew at TT (at most 60). Each such leaf gets copies of
 # its buffer, fed from the same net, one for each slice of its registers and
 # lockup latches along its longer side, so the depth stays the same. A slice
-# spans at most the limit: slices of equal count left a far register with
-# the others in partition run M, whose second ECO round then met the first
-# round's copy under the same name. The
+# spans at most the limit: slices of equal count left a far register with the
+# others in a trial on the partition's ECO database. The
 # clock-tree stage also moves the first buffer to its slice; the ECO stage,
-# which locks the cells it keeps, leaves it where it is.
+# which locks the cells it keeps, would leave it where it is.
 proc split_wide_leaves {limit_um {move_first 1}} {
     set design [ord::get_db_block]
     set limit [expr {round($limit_um * [$design getDbUnitsPerMicron])}]

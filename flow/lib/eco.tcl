@@ -7,7 +7,6 @@
 source flow/lib/common.tcl
 source flow/lib/finish_kit.tcl
 source flow/$block/clock.tcl
-source flow/lib/clock_leaves.tcl
 
 # The ECO's routing pass count: the block's own, or else a full run
 if {[file exists flow/$block/eco_route.tcl]} {
@@ -40,21 +39,9 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set summary [open $build_dir/reports/${tag}_summary.txt w]
 puts $summary [format "before func setup %.1f hold %.1f tns %.1f" $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-# Slew is counted and repaired with scan_en free, because repair_design
-# skips a net that case analysis holds constant, and in partition run L the
-# 28 pins that sign-off found over the slew limit were all on the scan_en tree.
-unset_case_analysis [get_ports $scan_enable_port]
 set slews [sta::max_slew_violation_count]
 puts $summary "before slew violations $slews"
-
-# Leaves wider than twice the cluster diameter
-# In partition run L five leaves of the banks' gated clocks spanned 71 to
-# 74 um, and one register 70 um from its leaf buffer saw 113.6 ps of clock
-# slew at TT (at most 60).
-set leaf_limit [expr {2 * $clock_sink_cluster_diameter}]
-set wide [llength [wide_leaves $leaf_limit]]
-puts $summary "before leaves wider than $leaf_limit um $wide"
-set needed [expr {$setup < 0 || $hold < 0 || $slews > 0 || $wide > 0}]
+set needed [expr {$setup < 0 || $hold < 0 || $slews > 0}]
 report_mode_timing func $build_dir/reports/${tag}_func_before.txt
 
 if {!$needed} {
@@ -91,11 +78,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# Split the wide leaves
-if {$wide > 0} {
-    split_wide_leaves $leaf_limit 0
-}
-
 # Slew repair
 # Nothing repairs slew after global routing otherwise, and the routed
 # partition of run a734267 had 193 pins over the limit at SS.
@@ -104,8 +86,6 @@ if {$slews > 0} {
         puts $summary "eco: slew repair stopped: $message"
     }
 }
-set slews_repaired [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Setup repair
 # It repairs to the block's global-route margin: in partition run L the first
@@ -140,11 +120,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
 
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slews_after $slews_repaired
+set slews_after [sta::max_slew_violation_count]
 puts $summary [format "after repair func setup %.1f hold %.1f tns %.1f slew violations %d" $setup_after $hold_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $slews_after]
 
 # A repair that gained nothing is not worth a router pass
-if {$setup_after <= $setup + 0.5 && $hold_after <= $hold + 0.5 && $slews_after >= $slews && $wide == 0} {
+if {$setup_after <= $setup + 0.5 && $hold_after <= $hold + 0.5 && $slews_after >= $slews} {
     puts $summary "eco: repair gained nothing, so its edits are dropped and the routed database passed on unchanged"
     close $summary
     file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
