@@ -330,3 +330,52 @@ on its estimates) were not read path by path. The views were then written from t
 final database, one corner a session. The SS view's clock tree paths are 209.6 to
 289.3 ps (rising), against 201.2 to 282.7 ps in the clock-tree views of trial 6. The
 layout picture is ``hiz_partition_route.png``.
+
+Sign-off of run L
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiz_partition.toml -j 4`` on run L's final database (commit
+``8a9ea03``, 1,242 s to the last check but ``mutants``) passed 21 checks, among them
+design, equiv, placement, grid, structure, crossings, macros, parasitics, corners,
+exceptions, constrained, sdc, power, ir, coverage, rtl, bench, gatesim and mutants.
+routing, drc, lvs and slack failed only because pending rows stood with nothing
+failing under them, and those rows are removed. Two checks stay open:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 28 pins over; worst fanout5921/A 0.4317 ns (at most 0.32)
+   OPEN  clocks       slew/func/TT: 113.57 ps (at most 60), g_bank[2].u_bank.merged_row[3]$_DFF_P_/CLK; 1 of 3702 pins over
+   figures: synth_cells=40878 die_area_um2=15831 cell_area_um2=5380.1 wire_length_um=4.7075e+05
+            power_mw=16.458 setup_slack_ns=0.002142 hold_slack_ns=0.006299
+
+The 28 slew misses are all on the scan_en buffer tree (``fanout*`` buffers driving 19
+loads over about 50 um, and the SE pins of table registers and clock gates). The ECO's
+slew repair skips that tree, because the functional constraints hold scan_en by case
+analysis. The clock slew miss is one register that lies 70 um from the other eight
+loads of its leaf buffer (``clknet_3_3__leaf_g_bank[2].u_bank.merged_clk``); five leaves
+of the banks' gated clocks span 71 to 74 um. record failed on the figures of an older
+run, and the run with ``--record`` followed.
+
+Run M: both fixes in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run M took run L's routed database through both ECO rounds again with two changes
+(commit ``2b27337``, the second round with ``8393f9f``, 5 threads): the slew was counted
+and repaired with scan_en free, and clock leaves wider than twice the cluster diameter
+(60 um) were split into copies of their buffer. The first round split five leaves,
+repaired 130 slew misses to 8 and added 78 hold buffers on its estimates, and once
+rerouted and extracted its database missed setup by 241.0 ps (TNS -8,232.5). The second
+round split four more and repaired to +30.2 ps on its estimates, and the final stage
+gave:
+
+.. code-block:: text
+
+   mode func  SS  wns -90.7   tns -3607.3  hold_wns 21.1
+   mode func  FF  wns 280.5   tns 0.0      hold_wns 7.5
+
+with 19 pins still over the slew limit at SS, now up to 707 ps on the scan_en tree.
+Both changes made the database worse, and the stage went back to that of run L
+(commit ``63d8fd5``). The worst path of run M is run L's (``s0_addr`` to
+``s1_pending``), 100 ps later, and which of the two changes cost it was not separated.
+The repair's new nets carry no parasitics in this stage (EST-0027), so its estimates
+after either change were far from the extracted result.
