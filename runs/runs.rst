@@ -311,3 +311,14 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after seven passes of the ECO's reroute
      - 
      - ``top_ports.rst``
+   * - partition M, leaf split and free scan_en in the ECO
+     - ``2b27337``, ``8393f9f``
+     - partition
+     - final (views stopped)
+     - -90.7 (extracted)
+     - -3,607.3
+     - 7.5 (FF)
+     - 0
+     - 0 after each ECO round
+     - 
+     - ``partition_outline.rst``
