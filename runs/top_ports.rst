@@ -391,3 +391,38 @@ M2 to the first repeater, so the repeaters follow that route, and taking them ou
 not help. The partition's abstract has no obstruction on M7, and global routing used
 2.1% of M7, the layer on which the south ports should cross the partitions (design
 plan, floorplan). Why the router leaves M7 was not found in this session.
+
+The routing of trial 7 converged in seven passes (9,639, 1,910, 1,375, 60, 6, 6, 0) in
+1,143 s at 10 threads, against 4,368 s at 7 threads for trial 6, whose clock nets kept
+the spacing rule. Both ECO rounds (commit ``893569d``, whose ECO stage has no scan_en
+or leaf changes) rerouted the top from its guides and converged (1,231 s and 1,170 s):
+
+======  ==============================  ============================  ======
+Round   Before, extracted               After repair, estimated       Nets
+======  ==============================  ============================  ======
+1       setup -151.5 ps (TNS -460.6),   setup +25.1, hold +10.0,      788
+        hold -13.7, 222 slew misses     144 slew misses
+2       setup -210.0 ps (TNS -2,334.4), setup -190.1, hold +10.1,     289
+        hold +9.3, 201 slew misses      160 slew misses
+======  ==============================  ============================  ======
+
+The final stage, with the merged GDS of partition run L:
+
+========  ==========  =========  ===========  ==========
+Mode      Corner      WNS (ps)   TNS (ps)     Hold (ps)
+========  ==========  =========  ===========  ==========
+func      SS          -195.9     -2,374.3     +31.3
+func      FF          -63.5      -107.0       +8.3
+shift     SS          +935.9     0            +31.3
+shift     FF          +953.0     0            +8.4
+========  ==========  =========  ===========  ==========
+
+Every path below -100 ps at SS runs from a depth input on the south edge into its
+arrival register (``depth0_data[62]``, ``[63]``, ``[65]``, ``depth1_data[6]`` to
+``[9]``), the detour read at global routing above, and 193 pins stay over the slew
+limit at SS. Each ECO round rerouted every net from its guides, and the second made
+the first round's result worse (-151.5 to -210.0 ps), so the ECO does not close these
+paths. The fix lies in the routing of those pin nets, which was not found. Hold is met
+at every corner and mode, and clock balancing no longer leaves the top's registers
+about 70 ps after the partitions' mean. The picture of the routed top is
+``hiz_route.png``.
