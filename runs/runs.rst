@@ -322,3 +322,14 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after each ECO round
      - 
      - ``partition_outline.rst``
+   * - top trial 7 with partition run L's views
+     - ``8a9ea03`` (to the tree), ``893569d`` (from global route)
+     - top
+     - final with the merged GDS, ``signoff run``
+     - -195.9 (extracted)
+     - -2,374.3
+     - 8.3 (FF)
+     - 0
+     - 0 after seven passes, and after each ECO round
+     - 3,190.9 (global route)
+     - ``top_ports.rst``
