@@ -8,44 +8,42 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** The top routes with no router violation (trial 6, five
-router passes) and passes 11 sign-off checks, and equivalence, the RTL check and
-routing failed only on pending rows that are now removed. It misses setup at its pixel outputs by 95.4 ps and hold at FF by
-14.9 ps, because its post-route ECO stopped on a router error. The partition was rebuilt
-from an empty build folder and was still in detailed routing (3,525 violations after
-the fifth pass) when this session ended, so it has no routed database, and the top has
-no merged GDS, DRC, LVS, power or IR run. Every open check is listed in
-`signoff/pending` with its figure and run. The RTL is frozen (design plan, RTL freeze),
-and the send pointer copies of design review C10 are the one change after freeze in this
-session.
+**Status: not signed off.** The partition routes with no router violation and meets
+setup and hold after extraction (run L: func SS +2.1 ps, hold +6.3 ps at FF), and its
+`signoff run` passes 21 checks with two open: the scan_en buffer tree's slew (28 pins
+over 320 ps at SS) and one register's clock slew (113.6 ps at TT). The top was rebuilt
+on the routed partition's views and merged with its GDS (trial 7). It routes with no
+violation and meets hold, but misses setup by 195.9 ps at SS on the depth inputs from
+the die's south edge, whose pin nets are globally routed round the partitions on M2
+and M3 instead of over them on M7. Every open check is listed in `signoff/pending` with
+its figure and run. The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
-*The top after detailed routing (trial 6): the eight partitions in two rows, the central
-band with the top's cells, and the sensor in the middle of the band. The placed
-pictures are `runs/hiz_partition_place.png` and `runs/hiz_place.png`; the routed
-partition picture `runs/hiz_partition_route.png` is from the earlier run `a734267`.*
+*The top after detailed routing (trial 7): the eight partitions in two rows, the central
+band with the top's cells, and the sensor in the middle of the band. The routed
+partition (run L) is `runs/hiz_partition_route.png`, and the placed pictures are
+`runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
 
 ## Targets and results
 
 Figures are from this session's runs unless the last column names an earlier one.
-Partition figures at the top rest on the partition's clock-tree views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | top, extracted: WNS -95.4 ps, TNS -1,195.0 ps, pixel outputs behind BUFx2 port buffers; partition: +22.5 ps at global route, not yet extracted | `runs/top_ports.rst` (trial 6, commit fe82997, ECO stopped), `runs/partition_outline.rst` (run I, commit e4a1202) |
-| Hold, every mode and corner | >= 0 | top -14.9 ps at FF (raster input register into the skid register), -2.3 ps at TT; partition +6.5 ps at global route | same |
-| Flat timing, both levels | WNS >= 0 | not run this session (no final partition); run 909f0ca: setup -144.0 ps, hold -95.9 ps at FF | `make flat-timing`, commit 909f0ca |
-| Throughput | 256 pixels tested per cycle | 256 | `signoff run`, bench, commit 908ddcb (CI) |
+| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition +2.1 ps (sign-off's slack check passes); top -195.9 ps, TNS -2,374.3 ps, at the south depth inputs | `runs/partition_outline.rst` (run L, commits fbc91b7 to 8a9ea03), `runs/top_ports.rst` (trial 7, commits 8a9ea03 and 893569d) |
+| Hold, every mode and corner | >= 0 | partition +6.3 ps at FF; top +8.3 ps at FF | same |
+| Flat timing, both levels | WNS >= 0 | not run this session; run 909f0ca: setup -144.0 ps, hold -95.9 ps at FF | `make flat-timing`, commit 909f0ca |
+| Throughput | 256 pixels tested per cycle | 256 | `signoff run` of the partition, run L (bench) |
 | Query latency | at most 11 cycles | 10 | same |
-| Mutants | 85% and 70% | top 29 of 30 and 19 of 20, the two survivors equivalent at the ports | `runs/function_checks.rst`, commits 908ddcb and 9a1f78a |
-| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18, 52.9% utilization at global route | `runs/partition_outline.rst`, run I |
-| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | trial 6 |
-| Partition size | about 21,000 cells planned | 40,882 at synthesis (`UPDATE_ENTRIES` = 32), 43,486 at global route | run I; breakdown in the design plan |
-| Top own logic | about 16,000 cells planned | 14,627 at synthesis, 18,955 placed at the end (1,204 hold buffers after the tree) | trial 6 |
-| Detailed routing | no violation | top 0 after five passes; partition 3,525 after five passes, not finished | `runs/top_ports.rst`, `runs/partition_outline.rst` |
-| Port skew, clock slew | port skew within the limit, clock slew 60 ps at TT | top port skew 27.1 ps (passes); clock slew 103.8 ps at 50 of 5,086 pins, the skid register's gated branch | `signoff run` of trial 6 |
-| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | not run this session; commits 64d26fa and 37f9c68: partition 16.5 mW, top 146.0 mW, VDD 1.43%, VDD_SNS 0.11% (estimates) | `signoff run`, `make ir-share` |
+| Mutants | 85% and 70% | partition passes (run L's sign-off); top 29 of 30 and 19 of 20 at commits 908ddcb and 9a1f78a, the two survivors equivalent at the ports | `runs/function_checks.rst` |
+| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18, 52.9% utilization at global route | run L |
+| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | trial 7 |
+| Partition size | about 21,000 cells planned | 40,878 at synthesis, 43,529 at global route | run L; breakdown in the design plan |
+| Top own logic | about 16,000 cells planned | 14,636 at synthesis, 19,279 at global route (1,205 hold buffers after the tree) | trial 7 |
+| Detailed routing | no violation | partition 0 after twelve passes (34 minutes at 11 threads); top 0 after seven passes | runs L and trial 7 |
+| Port skew, clock slew | port skew within the limit, clock slew 60 ps at TT | partition: one register at 113.6 ps; top: see `signoff/pending` | sign-off of run L, trial 7 |
+| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.5 mW, power and ir checks pass; top: see `signoff/pending` | sign-off of run L, trial 7 |
 | Sign-off | SIGNOFF PASS at both levels | not reached | `signoff/pending` |
 
 ## Building and testing
@@ -101,24 +99,17 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Partition routing: run I had 32,298, 14,680, 14,729, 5,291 and 3,525 router
-  violations after its first five passes (about an hour each at 7 threads), end-of-line keep-out on M2 to
-  M4 the most. Whether it converges, and every check after routing on a new partition,
-  is open (`runs/partition_outline.rst`).
-- Top ECO: the post-route repair (238 slew misses, 35 setup and 200 hold endpoints) was
-  made three times, and each time the router stopped with DRT-1231 on the same scan
-  flop's SI pin, with only the changed nets ripped up, with their neighbours' nets too,
-  and with a free site around every new cell. The figures are therefore those of the
-  routed database without the repair, and the cause is open (`runs/top_ports.rst`).
-- Top setup at the pixel outputs (-95.4 ps): the port buffers in the band drive the pin
-  wires over the south partitions, which extraction made much slower than global
-  routing estimated (+4.8 ps). Hold at FF (-14.9 ps) between gated branches balanced at
-  SS only (design review R5), and clock slew on the skid register's branch.
+- Top setup at the south depth inputs (-195.9 ps at SS): the global route of each such
+  pin net leaves the pin on M2 and M3 along the south margin and round the partitions
+  through the edge channel, though the pins are on M7 and M7 is nearly empty over the
+  partitions. The ECO cannot mend it; each full reroute made it worse
+  (`runs/top_ports.rst`, trial 7).
+- Partition slew on the scan_en buffer tree (28 pins at SS) and one register's clock
+  slew at TT. Freeing scan_en and splitting wide clock leaves in the ECO made the
+  partition worse (run M), so they must be mended before routing.
 - Partition port budgets: the top's measured side exceeds the partition's budgets on the
   update inputs, `rst_n`, `scan_in` and `update_ready` (floorplan chapter, Port budgets);
-  the partition was not rebuilt with new budgets. The top's registers are clocked about
-  70 ps after the partitions' mean (design review C2, R7).
-- Flat timing, power, IR, DRC, LVS and the top's GDS wait for a routed partition.
-- The release (tag `v1.0`) was not cut: no `make signoff` from a clean checkout has run
-  at the current commit, because the partition alone takes longer than a session to
-  route.
+  the partition was not rebuilt with new budgets.
+- Flat timing and the top's full sign-off figures wait for a top that meets timing.
+- The release (tag `v1.0`) was not cut: no `make signoff` from a clean checkout has
+  passed.
