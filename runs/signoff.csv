@@ -17,20 +17,20 @@ hiz,setup_slack_ns,-0.161539
 hiz,synth_cells,13279
 hiz,timed_endpoints,19676
 hiz,wire_length_um,395874
-hiz_partition,bench_cycles,6528
-hiz_partition,bench_latency_cycles,9
+hiz_partition,bench_cycles,6525
+hiz_partition,bench_latency_cycles,10
 hiz_partition,bench_pixels_per_cycle,256
-hiz_partition,bench_window_end_ns,6443
-hiz_partition,bench_window_start_ns,300
-hiz_partition,cell_area_um2,5368.66
-hiz_partition,core_area_um2,16199
-hiz_partition,die_area_um2,16476
+hiz_partition,bench_window_end_ns,6444
+hiz_partition,bench_window_start_ns,301
+hiz_partition,cell_area_um2,5380.12
+hiz_partition,core_area_um2,15559.4
+hiz_partition,die_area_um2,15830.9
 hiz_partition,excepted_endpoints,0
 hiz_partition,exceptions,2
-hiz_partition,hold_slack_ns,0.005101
+hiz_partition,hold_slack_ns,0.006299
 hiz_partition,period_ns,1
-hiz_partition,power_mw,16.4955
-hiz_partition,setup_slack_ns,-0.115685
-hiz_partition,synth_cells,40959
+hiz_partition,power_mw,16.4583
+hiz_partition,setup_slack_ns,0.002142
+hiz_partition,synth_cells,40878
 hiz_partition,timed_endpoints,15590
-hiz_partition,wire_length_um,475434
+hiz_partition,wire_length_um,470749
