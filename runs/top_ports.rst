@@ -426,3 +426,32 @@ paths. The fix lies in the routing of those pin nets, which was not found. Hold 
 at every corner and mode, and clock balancing no longer leaves the top's registers
 about 70 ps after the partitions' mean. The picture of the routed top is
 ``hiz_route.png``.
+
+Sign-off of trial 7
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiz.toml -j 12`` on trial 7 with partition run L's GDS and views
+(1,532 s for the slowest check, drc) passed 20 checks. drc, lvs, power and ir failed
+only on pending rows with nothing failing under them, which are removed: the GDS holds
+every wire and cell of the database, the deck's 258 rules ran on 343 of the die's 1,711
+windows, and LVS traced the metal to the partition's and cells' pins.
+
+.. code-block:: text
+
+   ir     drop/VDD 0.59871 % (at most 2), 4.19 mV at u_partition_3
+   ir     drop/VSS 1.2564 % (at most 2), 8.79 mV at u_sensor
+   ir     drop/VDD_SNS 0.11057 % (at most 2)
+   power  total 145.9 mW on the run test=workload, mode func, corner TT
+   clocks slew/func/TT 49.302 ps (at most 60); 0 of 5087 pins over
+   clocks port_skew/func/SS/clk 0.072655 ns (at most 0.05), u_raster_ingress.word[231]; 1 of 905 over
+   slack  setup/func/SS -0.1959 ns, depth0_data[63] to u_depth_channel_0.arrival_far[11]; 29 of 10755 endpoints miss
+   SIGNOFF FAIL hiz (not signed off): 20 passed; failed: power, ir, drc, lvs, record;
+          open: slack, clocks, electrical, levels
+
+The partition's own run adds 0.54% on VDD (its 1% share), so VDD drops about 1.14%
+of the 3% budget in the two runs together; that sum is ours, not a check of the tool.
+Clock slew, 103.8 ps in trial 6, passes with the split leaves. Port skew misses at one
+raster input register. levels read the partition run's first sign-off report, which
+had failed on its pending rows; the partition's run with ``--record`` is open on clock
+slew and slew. record failed because ``signoff.csv`` holds an older run's top figures:
+this run was not made with ``--record``.
