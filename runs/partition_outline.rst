@@ -379,3 +379,9 @@ Both changes made the database worse, and the stage went back to that of run L
 ``s1_pending``), 100 ps later, and which of the two changes cost it was not separated.
 The repair's new nets carry no parasitics in this stage (EST-0027), so its estimates
 after either change were far from the extracted result.
+
+The run with ``--record`` (``build/signoff/hiz_partition_L2``, 3 jobs, with the pending
+rows above removed) ended ``SIGNOFF OPEN hiz_partition (not signed off): 25 passed;
+open: clocks, electrical``. It measured 16.46 mW at TT on the workload and a static
+drop of 0.54% on VDD and 0.56% on VSS (at most 1%), and wrote the partition's figures
+to ``signoff.csv``.

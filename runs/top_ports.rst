@@ -454,7 +454,7 @@ Clock slew, 103.8 ps in trial 6, passes with the split leaves. Port skew misses 
 raster input register. electrical also found 9 ports that meet logic with no buffer
 (``rst_n``, ``scan_in[0]`` to ``[3]`` and 4 more), which trial 6 did not have. Whether the
 repeater removal at global routing caused that was not checked; the removal, which did
-not help the south inputs either, was taken out again (commit after ``893569d``). levels read the partition run's first sign-off report, which
+not help the south inputs either, was taken out again (commit ``3331b39``). levels read the partition run's first sign-off report, which
 had failed on its pending rows; the partition's run with ``--record`` is open on clock
 slew and slew. record failed because ``signoff.csv`` holds an older run's top figures:
 this run was not made with ``--record``.
