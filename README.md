@@ -42,9 +42,10 @@ Figures are from this session's runs unless the last column names an earlier one
 | Partition size | about 21,000 cells planned | 40,878 at synthesis, 43,529 at global route | run L; breakdown in the design plan |
 | Top own logic | about 16,000 cells planned | 14,636 at synthesis, 19,279 at global route (1,205 hold buffers after the tree) | trial 7 |
 | Detailed routing | no violation | partition 0 after twelve passes (34 minutes at 11 threads); top 0 after seven passes | runs L and trial 7 |
-| Port skew, clock slew | port skew within the limit, clock slew 60 ps at TT | partition: one register at 113.6 ps; top: see `signoff/pending` | sign-off of run L, trial 7 |
-| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.5 mW, power and ir checks pass; top: see `signoff/pending` | sign-off of run L, trial 7 |
-| Sign-off | SIGNOFF PASS at both levels | not reached | `signoff/pending` |
+| Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | partition: clock slew 113.6 ps at one register; top: clock slew 49.3 ps (passes), port skew 72.7 ps at one raster input register | sign-off of run L and of trial 7 |
+| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.46 mW, drop 0.54% VDD and 0.56% VSS (at most 1%); top 145.9 mW, drop 0.60% VDD, 1.26% VSS and 0.11% VDD_SNS (at most 2%); both checks pass at both levels | sign-off of run L and of trial 7 |
+| DRC, LVS | clean | both pass at both levels (the top with the partition's GDS merged) | sign-off of run L and of trial 7 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (25 passed; clocks, electrical); top FAIL (20 passed; slack, clocks, electrical, levels open; record) | `signoff/pending` |
 
 ## Building and testing
 
