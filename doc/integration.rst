@@ -8,14 +8,12 @@ guide gives what you need to place the unit in the raster engine. The port behav
 is specified in the interface specification, and the floorplan chapter derives the pin
 positions and the power grid.
 
-The clock and timing figures below come from the top's latest layout, trial 6, routed
-and extracted without its post-route repair, on the partition views of the partition's
-clock-tree database (estimates). Power, IR and scan figures come from the previous
-layout, the top of run ``909f0ca`` on the partition of run ``a734267``, which had a
-larger partition outline (139.32 x 118.26 um against 136.674 x 115.83 um) and an older
-chain order. No layout of the current partition outline has reached the final stage at
-both levels, so every figure here must be refreshed from the hand-off that you
-receive. The pin order, the supplies and the rules stay as given here.
+The clock, timing, power and IR figures below come from the top's latest layout,
+trial 7, routed and extracted with the views and GDS of partition run L, the first
+partition of the current outline to pass routing and timing. The top of trial 7 still
+misses setup by 195.9 ps at SS on its south-edge inputs, and its scan figures come from
+the earlier run ``909f0ca``, so every figure here must be refreshed from the hand-off
+that you receive. The pin order, the supplies and the rules stay as given here.
 
 Outline and pins
 ----------------
@@ -130,27 +128,27 @@ ps of hold uncertainty for your jitter and skew. Every port budget counts from t
 mean clock arrival at the unit's registers. Balance your tree so that the registers
 that drive and capture the unit's ports are clocked at that mean arrival.
 
-The insertion delay of trial 6 is as follows, in ps. The flow reports the clock at SS
+The insertion delay of trial 7 is as follows, in ps. The flow reports the clock at SS
 and FF only (``build/hiz/reports/final_clock_ss.txt`` and ``final_clock_ff.txt``), so TT
 has only sign-off's mean arrival.
 
 ======================================  =====  =====  =====  =========================
 Figure                                  SS     TT     FF     Source
 ======================================  =====  =====  =====  =========================
-Mean arrival at the registers           532.0  399.9  325.0  sign-off, clock_arrival
-Partition ``clk`` pin, on the worst     242.3         153.3  ``final_clock_*.txt``
+Mean arrival at the registers           506.7  381.7  311.1  sign-off, clock_arrival
+Partition ``clk`` pin, on the worst     233.1         144.1  ``final_clock_*.txt``
 skew path
-Setup skew on that path, with           359.7         227.6  ``final_clock_*.txt``
+Setup skew on that path, with           334.2         221.4  ``final_clock_*.txt``
 uncertainty
-Partition's own tree, least             201.2  149.3  119.6  partition views
-Partition's own tree, most              282.7  211.8  175.4  partition views
+Partition's own tree, least             209.6  155.1  124.1  partition views
+Partition's own tree, most              289.3  217.5  179.4  partition views
 ======================================  =====  =====  =====  =========================
 
-The worst skew path is from ``u_return_crossbar.gen_partition[2].addr_q[2]``, clocked
-at 585.7 ps at SS, to ``u_partition_2/clk``. The partition's own tree is the least and
-most clock tree path of its timing views, which start at its ``clk`` pin. Sign-off
-gives a clock skew of 328.8 ps over all registers and a port skew of 27.1 ps for
-trial 6 (``signoff run signoff/hiz.toml``, 20 checks).
+The worst skew path at SS is from ``u_reset.partition_rst_n[0]``, clocked at 551.2 ps,
+to ``u_partition_7/clk``. The partition's own tree is the least and most clock tree path
+of its timing views, which start at its ``clk`` pin. Sign-off gives a clock skew of
+340.4 ps over all registers and a port skew of 72.7 ps for trial 7 (``signoff run
+signoff/hiz.toml``), over the limit at one raster input register.
 
 The port budgets are the time that your side of each path may take, counted from the
 mean arrival: the latest arrival of an input after that edge, and the time that an
