@@ -111,13 +111,16 @@ partition's own power run.
 ===========  ======  =========================  =========================================
 Net          Budget  Measured                   Run
 ===========  ======  =========================  =========================================
-``VDD``      1%      0.794% in the partition    sign-off power and IR, commit ``64d26fa``
-``VDD``      2%      0.638% at the top          sign-off power and IR, commit ``37f9c68``
-``VDD``      3%      1.432% together            ``make ir-share`` on those two reports
+``VDD``      1%      0.543% in the partition    sign-off of partition run L
+``VSS``      1%      0.565% in the partition    same
+``VDD``      2%      0.599% at the top          sign-off of top trial 7
+``VSS``      2%      1.256% at the top          same, worst at the sensor
 ``VDD_SNS``  2%      0.111%                     same
 ===========  ======  =========================  =========================================
 
-The worst net at the top dropped 1.10% (7.7 mV) in the same run of commit ``37f9c68``.
+The two runs' VDD drops add up to about 1.14% of the 3% budget. That sum was worked out
+by hand; ``make ir-share``, which adds them from the two reports, was not run on these
+runs.
 
 Clock
 -----
