@@ -409,8 +409,11 @@ The clock tree is built from LVT buffers on M4 to M7 (``flow/hiz/clock.tcl`` and
   builder had left leaves of up to 130 um along the band in trial 6, and one of the
   skid register's leaves gave 103.8 ps of clock slew at TT (at most 60). On trial 6's
   clock-tree database the split took the worst register clock slew at SS on
-  placement estimates from 106.8 to 65.5 ps (98 leaves split, a trial session, not
-  yet a run of the stage).
+  placement estimates from 106.8 to 65.5 ps (98 leaves split, a trial session). In
+  trial 7 the stage split 116 leaves, and sign-off measured 49.3 ps at TT. Trial 7
+  cut each leaf into slices of equal count; the stage now cuts where a slice would
+  pass the diameter, so that a far register gets a slice of its own, which has not
+  yet run at the top.
 - The gated branches are balanced against each other: each gate whose registers
   are clocked more than 15 ps before the latest branch's gets delay buffers ahead of
   its clock pin, and the free-register stages are delayed to the gated registers'
