@@ -452,9 +452,11 @@ The partition's own run adds 0.54% on VDD (its 1% share), so VDD drops about 1.1
 of the 3% budget in the two runs together; that sum is ours, not a check of the tool.
 Clock slew, 103.8 ps in trial 6, passes with the split leaves. Port skew misses at one
 raster input register. electrical also found 9 ports that meet logic with no buffer
-(``rst_n``, ``scan_in[0]`` to ``[3]`` and 4 more), which trial 6 did not have. Whether the
-repeater removal at global routing caused that was not checked; the removal, which did
-not help the south inputs either, was taken out again (commit ``3331b39``). levels read the partition run's first sign-off report, which
+(``rst_n``, ``scan_in[0]`` to ``[3]`` and 4 more), which trial 6 did not have. The repeater
+removal at global routing caused it: on the clock-tree database ``rst_n`` drives
+``wire3279`` and ``scan_in[0]`` drives ``wire3278``, each the port's only buffer, and on
+the global-route database they drive the reset synchronizer and ``u_partition_0``
+directly. The removal, which did not help the south inputs either, was taken out again (commit ``3331b39``). levels read the partition run's first sign-off report, which
 had failed on its pending rows; the partition's run with ``--record`` is open on clock
 slew and slew. record failed because ``signoff.csv`` holds an older run's top figures:
 this run was not made with ``--record``.
