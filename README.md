@@ -10,7 +10,7 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 
 **Status: not signed off.** The partition routes with no router violation and meets
 setup and hold after extraction (run L: func SS +2.1 ps, hold +6.3 ps at FF), and its
-`signoff run` passes 21 checks with two open: the scan_en buffer tree's slew (28 pins
+`signoff run` passes 25 checks with two open (SIGNOFF OPEN): the scan_en buffer tree's slew (28 pins
 over 320 ps at SS) and one register's clock slew (113.6 ps at TT). The top was rebuilt
 on the routed partition's views and merged with its GDS (trial 7). It routes with no
 violation and meets hold, but misses setup by 195.9 ps at SS on the depth inputs from
@@ -36,7 +36,7 @@ Figures are from this session's runs unless the last column names an earlier one
 | Flat timing, both levels | WNS >= 0 | not run this session; run 909f0ca: setup -144.0 ps, hold -95.9 ps at FF | `make flat-timing`, commit 909f0ca |
 | Throughput | 256 pixels tested per cycle | 256 | `signoff run` of the partition, run L (bench) |
 | Query latency | at most 11 cycles | 10 | same |
-| Mutants | 85% and 70% | partition passes (run L's sign-off); top 29 of 30 and 19 of 20 at commits 908ddcb and 9a1f78a, the two survivors equivalent at the ports | `runs/function_checks.rst` |
+| Mutants | 85% and 70% | the mutants check passes at both levels (sign-offs of run L and trial 7); top 29 of 30 and 19 of 20 at commits 908ddcb and 9a1f78a, the two survivors equivalent at the ports | `runs/function_checks.rst` |
 | Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18, 52.9% utilization at global route | run L |
 | Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | trial 7 |
 | Partition size | about 21,000 cells planned | 40,878 at synthesis, 43,529 at global route | run L; breakdown in the design plan |
