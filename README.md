@@ -58,7 +58,8 @@ N failed`. A clean clone of commit ebc18c4 ran it with an empty home folder,
 0 failed in 44.0 minutes; commit 38b4b4a with `THREADS=2 SIGNOFF_JOBS=2` took 24.7
 minutes and commit 908ddcb with `THREADS=4 SIGNOFF_JOBS=4` took 17.3
 minutes. With the defaults (8 threads and 6 sign-off jobs) on an idle machine it took
-19.6 minutes at commit a45a5fa.
+19.6 minutes at commit a45a5fa, and a clean clone of commit 0ba8068 with an empty home
+folder gave 11 passed, 0 failed in about 11 minutes.
 
 | Command | Result |
 |---|---|
