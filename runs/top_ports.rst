@@ -460,3 +460,10 @@ directly. The removal, which did not help the south inputs either, was taken out
 had failed on its pending rows; the partition's run with ``--record`` is open on clock
 slew and slew. record failed because ``signoff.csv`` holds an older run's top figures:
 this run was not made with ``--record``.
+
+A global route alone on trial 7's clock-tree database (a trial session, 4 threads,
+M2 to M7 with 0.25 kept back and the clock nets' spacing rule off) gave the same
+picture: the guides of ``depth0_data[63]`` reach from x = 3.4 to 73.0 um, with M7 only
+in the pin's own cell. With nothing kept back on M7 the route was the same (x = 4.0 to
+73.0 um). So the capacity kept back on M7 is not the cause either. The M7 supply
+straps (0.544 um wide, two every 10.8 um) take about 15% of the layer.
