@@ -131,6 +131,20 @@ proc compare_instance_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
 
+# Repair slew, capacitance and fanout with the scan enable free
+# repair_design skips a net that case analysis holds constant, and the
+# functional constraints hold scan_en low, so after placement nothing
+# repaired its tree: in partition run L 28 of its pins were over the 320 ps
+# slew limit at SS after routing (worst 431.7 ps). The enable is freed while
+# repair_design runs and held again after it. The slew margin keeps the
+# repaired nets clear of the limit once extracted.
+proc repair_design_scan_free {slew_margin} {
+    global scan_enable_port
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports $scan_enable_port]
+}
+
 # Read a mode's constraints as the flow times them. Shift mode frees scan_en,
 # because OpenSTA passes no clock edge through an ICG whose SE is held at 1.
 proc read_mode_constraints {mode} {

@@ -92,6 +92,17 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}$macro_options {*}$clock_tree_options {*}$trunk_options
 set_propagated_clock [all_clocks]
 
+# Split the leaves wider than the cluster diameter
+# The tree builder can still cluster registers far apart: in partition run L
+# five bank clock leaves spanned 71 to 74 um, and a register 70 um from its
+# leaf buffer saw 113.6 ps of clock slew at TT at sign-off (at most 60). A
+# block with hardened blocks splits its leaves in clock_blocks, after its own
+# buffers are in (flow/<block>/clock_blocks.tcl).
+source flow/lib/clock_leaves.tcl
+if {![file exists flow/$block/clock_blocks.tcl]} {
+    split_wide_leaves $clock_sink_cluster_diameter
+}
+
 # Clock each SRAM from a buffer of its own beside its clock pin, fed like the
 # nearest leaf buffer of the flops that no gate stops, so that the SRAM sees
 # about the latency of the flops around it.

@@ -81,9 +81,12 @@ if {[file exists flow/$block/clock_blocks.tcl]} {
 }
 
 # Repair on global-route parasitics
+# Slew is repaired to 10% below the limit, since extraction reads some nets
+# longer than their global routes.
+set grt_slew_margin 10
 # Each repair moves cells, so the routes are patched incrementally after it.
 report_mode_timing func $build_dir/reports/grt_func_before.txt
-repair_design
+repair_design_scan_free $grt_slew_margin
 global_route -start_incremental
 pull_into_rows
 detailed_placement
@@ -116,7 +119,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # hold at -0.3 ps (trial on that database).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_scan_free $grt_slew_margin
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
