@@ -55,6 +55,10 @@ set bump_size_um 16.0
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+# Global routing runs up to M8 with no capacity there, so that it routes
+# the south-edge ports over the partitions on M7 (set_global_route_layers
+# in flow/lib/common.tcl)
+set global_route_top_layer M8
 set clock_wire_layer M5
 
 # Scan

@@ -131,6 +131,27 @@ proc compare_instance_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
 
+# Layers for global routing
+# A block may set global_route_top_layer, one layer above max_routing_layer,
+# with all of its capacity taken away, so that global routing uses the
+# layers up to max_routing_layer only. At the top this keeps M7 open over
+# the partitions: with M7 as the global router's top layer, it left M7 over
+# every partition unused, and 552 of the 618 south-edge port nets ran round
+# the partitions on M2 to M6 along the south margin and up the edge channels.
+# With M8 above it and no capacity on M8, 539 of them crossed the partitions
+# on M7, and the total wire length fell from 445,655 to 397,865 um (trials
+# on trial 7's clock-tree database). Detailed routing stays within
+# max_routing_layer.
+proc set_global_route_layers {} {
+    global min_routing_layer max_routing_layer clock_routing_layers global_route_top_layer
+    if {![info exists global_route_top_layer]} {
+        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+        return
+    }
+    set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $clock_routing_layers
+    set_global_routing_layer_adjustment $global_route_top_layer 1.0
+}
+
 # Repair slew, capacitance and fanout with the scan enable free
 # repair_design skips a net that case analysis holds constant, and the
 # functional constraints hold scan_en low, so after placement nothing

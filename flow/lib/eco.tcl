@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 set_wire_parasitics
 set_dont_use_cells
 apply_cell_padding
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_route_layers
 
 # Time the functional mode on the extracted parasitics
 # Shift mode is left to the final stage: its constraints count port budgets
@@ -197,6 +197,9 @@ if {$changed == 0} {
 }
 global_route -end_incremental
 write_db $build_dir/${target_stage}_placed.odb
+
+# The detailed router keeps to max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin that no edit touched (trial 6 of

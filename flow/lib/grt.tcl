@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use_cells
 apply_cell_padding
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_route_layers
 
 # Capacity kept back on each layer for the router's own detours and the
 # pins of the dense cells; a block may set route_adjustments as
