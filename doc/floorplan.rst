@@ -157,65 +157,51 @@ Port budgets
 ~~~~~~~~~~~~
 
 The top drives every partition input from a register and captures every partition
-output in a register. Both registers stand in the central band beside the pin group of
-their partition, so the top's side of each path is a clock-to-output, about 40 um of
-wire with a buffer, and the difference between the top's clock arrival and the
-partition's mean clock arrival. The budgets count from that mean arrival.
+output in a register in the central band. The budgets count from the partition's mean
+clock arrival, and each is what the top needs at that pin group, worst over the eight
+partitions, rounded up to 10 ps, and never below the first plan's 300 ps before an
+input and 500 ps after an output (``constraints/hiz_partition_func.sdc``).
 
-==================  =========  =========  ======================================================
-Ports               Max (ps)   Min (ps)   Derivation
-==================  =========  =========  ======================================================
-inputs              300        20         top clock-to-output 60 to 100 ps (LVT DFFHQNx2 at SS,
-                                          1 to 12 fF), 40 um of wire and a buffer about 30 ps,
-                                          and up to 50 ps of clock offset, with margin for the
-                                          crossbar to place its registers
-outputs             500        0          top wire and buffer about 30 ps, setup about 30 ps and
-                                          50 ps of clock offset; the partition registers its
-                                          outputs, which arrive within 200 ps
-``scan_en``,        300        20         as the data inputs (held in functional mode)
-``scan_in``
-==================  =========  =========  ======================================================
+The top's side was measured with ``make budgets`` (``scripts/boundary_budgets.tcl``) on
+the top's global-route database of trial 8 (commit ``e5a4587``, partition views of
+partition run L), at SS in functional mode. A partition's mean clock arrival is taken
+as the arrival at its ``clk`` pin plus 249.4 ps, the midpoint of the view's shortest and
+longest clock tree paths (539.5 to 543.1 ps over the eight). For an input the figure is
+the latest arrival at the pin after that mean; for an output, the part of the period
+that the top uses after the pin. The last column is the top's own slack at the pin with
+the partition view's checks.
 
-An input budget of 300 ps leaves the partition 670 ps after the uncertainty, which its
-deepest input path needs: ``update_valid`` reaches the table's ``ready_q`` register
-through an input buffer and 15 levels of logic in 562 ps at placement, with 84 ps of
-slack. The outputs arrive within 220 ps of the clock (``verdict_code[1]``). In shift
-mode every port has half the 5 ns period on each side.
+==============  =========  ==========  =======  =======  ==========  ==================================
+Group           Direction  Top needs   Old      Budget   Top slack   Worst pin
+                           (ps)        (ps)     (ps)     (ps)
+==============  =========  ==========  =======  =======  ==========  ==================================
+query           input      199.7       300      300      +682.7      ``u_partition_3/query_tmax[9]``
+update_valid    input      350.8       300      360      +66.4       ``u_partition_3/update_valid``
+update address  input      455.0       300      460      +406.1      ``u_partition_7/update_zmax[9]``
+and depths
+``rst_n``       input      353.2       300      360      +51.8       ``u_partition_4/rst_n``
+``scan_in``     input      377.9       300      380      +394.4      ``u_partition_1/scan_in``
+verdict         output     201.0       500      500      +605.4      ``u_partition_7/verdict_code[0]``
+update_ready    output     723.4       500      730      +44.2       ``u_partition_7/update_ready``
+status          output     453.3       500      500      +333.1      ``u_partition_7/hold``
+``scan_out``    output     747.3       500      500      +59.4       ``u_partition_3/scan_out``
+==============  =========  ==========  =======  =======  ==========  ==================================
 
-The top's side of each boundary path was measured on the top's global-route database of
-trial 6 (``make budgets``, ``scripts/boundary_budgets.tcl``, SS, functional mode, with
-the partition views of the partition's clock-tree database and the top's constraints of
-commit ``9a1f78a``). A partition's mean clock arrival is taken as the arrival at its
-``clk`` pin plus 242.0 ps, the midpoint of the view's shortest and longest clock tree
-paths. For an input the figure is the latest arrival at the pin after that mean, and for
-an output the part of the period that the top uses after the pin, worst over the eight
-partitions.
+Minimum budgets stay at 20 ps before an input and 0 ps after an output. The top's
+earliest input arrival is 24.8 ps (``query_addr``), and its outputs need the partition's
+data held 22.8 ps after the mean at ``verdict_code[1]`` of partition 1, which the
+partition's output registers give with the view's 84.9 ps of hold slack there; no other
+group needs more than 0. ``update_ready`` ends at the depth channels' credit registers at
+the west end of the band, so partition 7's pin is the farthest from them. The
+``scan_out`` figure counts to the opening edge of the lockup latch that captures it
+(268.0 ps to its closing edge), so the old 500 ps stands. ``scan_en`` has no timed path
+in this mode.
 
-==============  =========  ===========  =======  ==========  ===================================
-Group           Direction  Top needs    Budget   Top slack   Worst pin
-                           (ps)         (ps)     (ps)
-==============  =========  ===========  =======  ==========  ===================================
-query           input      263.5        300      +499.0      ``u_partition_1/query_valid``
-update          input      498.7        300      +361.0      ``u_partition_7/update_zmax[6]``
-``rst_n``       input      343.2        300      +24.6       ``u_partition_4/rst_n``
-``scan_in``     input      491.2        300      +249.2      ``u_partition_3/scan_in``
-verdict         output     152.5        500      +621.1      ``u_partition_7/verdict_code[0]``
-update_ready    output     671.0        500      +65.8       ``u_partition_7/update_ready``
-status          output     404.8        500      +334.9      ``u_partition_7/busy``
-``scan_out``    output     260.6        500      +52.7       ``u_partition_3/scan_out``
-==============  =========  ===========  =======  ==========  ===================================
-
-The ``scan_out`` figure counts to the closing edge of the lockup latch that captures it
-(740.3 ps to its opening edge). ``scan_en`` has no timed path in this mode. The update
-inputs, ``rst_n``, ``scan_in`` and ``update_ready`` need more than their budgets. The
-partition's own paths behind those pins are short, so the top still meets them with the
-partition's views (last column), but the budgets in ``constraints/hiz_partition_func.sdc``
-no longer describe the top. Where the crossbar registers behind these pins were placed was
-not measured. Re-deriving the
-partition budgets from this table means a new partition run, which was not made. The
-partitions' mean arrival (532 to 546 ps) also lies about 70 ps before the top's registers
-(612.5 ps), because the clock balancing matches the top to the partitions' latest
-register rather than their mean (design review C2).
+The wider input budgets leave the partition 610 ps for ``update_valid`` and ``rst_n``
+and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
+``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin.
+Partition run N was built with the old budgets; its sign-off is timed with these
+(``runs/partition_outline.rst``).
 
 Top level
 ---------
@@ -334,7 +320,10 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 The partitions route on M1 to M6. The top routes signals on M2 to M7 and clocks on
-M4 to M7. M8 and M9 carry only the supply mesh.
+M4 to M7. M8 and M9 carry only the supply mesh. Global routing at the top is given M8
+as well, with no capacity on it, because with M7 as its top layer the global router
+kept M7 over the partitions closed and sent the south-edge port nets round them (flow
+chapter, Routing; ``runs/top_ports.rst``).
 
 Power grid
 ~~~~~~~~~~

@@ -225,7 +225,16 @@ Routing
 ~~~~~~~
 
 Global routing uses M2 to the block's top layer (M6 in the partition, M7 at the top),
-and the clock nets M4 and up. Each block may keep some capacity back on its layers in
+and the clock nets M4 and up. The top routes globally up to M8 with all of M8's
+capacity taken away (``global_route_top_layer``): with M7 as the global router's top
+layer, it treated M7 over the partitions as blocked, although their abstract leaves M7
+free, and in trial 7 552 of the 618 south-edge port nets ran round the partitions.
+One such net, routed alone on trial 7's clock-tree database, took the detour with
+M2-M7, M3-M7, M4-M7 and M5-M7 and went straight up on M7 with M2-M8 and M2-M9. With
+M8 added and empty, 539 of the 618 nets crossed the partitions on M7 with no overflow,
+and the total wire length fell from 445,655 to 397,865 um. Detailed routing and the
+ECO's detailed routing keep to M7; the ECO's incremental global route uses the same
+range as the stage. Each block may keep some capacity back on its layers in
 ``flow/<block>/route.tcl`` (``route_adjustments``). The stage takes the tree builder's
 double-spacing rule off the clock nets first: in partition run J the 233 gated clock
 roots that carried it were on 12% of the router's markers after its second pass, and

@@ -467,3 +467,43 @@ picture: the guides of ``depth0_data[63]`` reach from x = 3.4 to 73.0 um, with M
 in the pin's own cell. With nothing kept back on M7 the route was the same (x = 4.0 to
 73.0 um). So the capacity kept back on M7 is not the cause either. The M7 supply
 straps (0.544 um wide, two every 10.8 um) take about 15% of the layer.
+
+The global router's top layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial sessions on trial 7's clock-tree database (4 threads, the stage's 0.25 kept back
+on every layer and the clock nets' spacing rule off) found the cause of the detour.
+With every other signal net set aside, ``depth0_data[63]`` alone still ran round the
+partition: along the south margin to x = 5 um, up the west edge channel and back east
+in the band, so the cause is no competition with other nets. The same net was then
+routed alone with other layer ranges:
+
+==============  =====================================================================
+Signal layers   Global route of ``depth0_data[63]``
+==============  =====================================================================
+M2 to M7        round the partition (south margin, west channel on M3, band on M2)
+M3 to M7        the same, on M5, M6 and M4
+M4 to M7        the same, on M4 and M5
+M5 to M7        the same, on M5 and M6
+M2 to M8        straight up on M7 from the pin (x = 72.4 um) to the band, 7 guides
+M2 to M9        the same as M2 to M8
+==============  =====================================================================
+
+So with M7 as its top layer the global router treats M7 over the partitions as closed,
+although the partition's abstract has no M7 obstruction (its obstructions end at M6) and
+the supply straps leave M7 free at x = 72.4 um. In the guides of trial 7's global route
+no guide on any layer lay wholly inside partition 0's area, and 552 of the 618
+south-edge port nets had a guide along the south margin longer than 5 um. Of the M7
+guides that reached the band, the one read (``depth0_data[41]``) ran up the west edge
+channel. A range of M6 to M7 is no test: the net then ran on M5 over the partition,
+because the router reads no obstruction outside its range.
+
+Commit ``e5a4587`` routes the top globally on M2 to M8 and takes all of M8's capacity
+away (``global_route_top_layer`` in ``flow/hiz/setup.tcl``, ``set_global_route_layers``
+in ``flow/lib/common.tcl``). On the same database, a full global route then reported
+M7's capacity as 1,693,319 against 729,335, used 6.9% of it, crossed 539 of the 618
+south nets over the partitions on M7 (the others are over a channel or jog a few gcells
+round a strap), left no overflow and no guide on M8, and cut the total wire length from
+445,655 to 397,865 um. Detailed routing and the ECO's detailed routing keep to M7; the
+ECO's incremental global route uses the stage's range, since a net that it reroutes
+would otherwise take the detour again.

@@ -41,6 +41,71 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Wider budgets where the top needs more (floorplan chapter, Port budgets)
+[[timing.port]]
+name = "update_valid"
+modes = ["func"]
+input_ns = [0.02, 0.36]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "update_addr*"
+modes = ["func"]
+input_ns = [0.02, 0.46]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "update_zmin*"
+modes = ["func"]
+input_ns = [0.02, 0.46]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "update_zmax*"
+modes = ["func"]
+input_ns = [0.02, 0.46]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.36]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.02, 0.38]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.02, 0.38]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "update_ready"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.73]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -109,7 +109,7 @@ if {$setup < 0} {
 # D pin left without an access point) on the routed partition.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
     for {set round 1} {$round <= 3} {incr round} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
         set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
         puts "eco: hold slack [format %.1f $hold_slack] ps after round $round"
         if {$hold_slack >= 0} {

@@ -97,8 +97,14 @@ if {![info exists setup_margin]} {
     set setup_margin 0
 }
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+
+# Hold repair keeps the setup margin too
+# Without it a hold buffer may take a path's whole margin: in partition run N
+# hold7608 (42 ps), put in here at the output of the pipeline's s0_addr[3]
+# ahead of a 24-pin fanout tree, lay on the worst path after extraction
+# (-29.1 ps at SS, on 30 s1_pending endpoints).
 for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "grt: hold slack [format %.1f $hold_slack] ps after round $round"
     if {$hold_slack >= $hold_margin - 0.5} {
@@ -121,7 +127,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_scan_free $grt_slew_margin
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_connect
 pull_into_rows
 detailed_placement
