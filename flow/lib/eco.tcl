@@ -16,6 +16,132 @@ if {![info exists eco_route_iterations]} {
     set eco_route_iterations 64
 }
 
+# Size up the drivers of nets that break the slew limit on the extracted
+# parasitics
+# repair_design in this stage times the nets that it edits on wire-load
+# models (EST-0027), and in partition run N it found 5 slew misses where the
+# extracted parasitics gave 45. The drivers of the nets that break the limit
+# on the extracted parasitics are therefore sized up first, to the next
+# drive strength of the same cell and threshold voltage, up to three times.
+proc eco_cell_drive {name} {
+    if {![regexp {^(.+?)x(p?)([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> base point number fast tail]} {
+        return ""
+    }
+    set drive [expr {$point eq "p" ? "0.$number" : $number}]
+    return [list $base $drive $tail]
+}
+
+proc eco_next_drive {master_name} {
+    global dont_use_cells
+    set parsed [eco_cell_drive $master_name]
+    if {$parsed eq ""} {
+        return ""
+    }
+    lassign $parsed base drive tail
+    set best ""
+    set best_drive Inf
+    foreach cell [get_lib_cells -quiet "*/${base}x*_${tail}"] {
+        set name [get_property $cell name]
+        set candidate [eco_cell_drive $name]
+        if {$candidate eq "" || [lindex $candidate 0] ne $base} {
+            continue
+        }
+        set skip 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set skip 1
+            }
+        }
+        set candidate_drive [lindex $candidate 1]
+        if {!$skip && $candidate_drive > $drive && $candidate_drive < $best_drive} {
+            set best $name
+            set best_drive $candidate_drive
+        }
+    }
+    return $best
+}
+
+proc eco_slew_drivers {limit_ps} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit_ps} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+proc eco_size_slew_drivers {limit_ps} {
+    set sized 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set resized 0
+        foreach inst_name [eco_slew_drivers $limit_ps] {
+            set inst [get_cells $inst_name]
+            set master [get_property $inst ref_name]
+            set next [eco_next_drive $master]
+            if {$next eq ""} {
+                puts "eco: slew driver $inst_name ($master) has no larger drive"
+                continue
+            }
+            replace_cell $inst_name $next
+            incr resized
+        }
+        set sized [expr {$sized + $resized}]
+        puts "eco: round $round sized up $resized slew drivers, [sta::max_slew_violation_count] slew misses left"
+        if {$resized == 0} {
+            break
+        }
+    }
+    return $sized
+}
+
+# Where a driver has no larger drive, a repeater halfway between it and the
+# loads over the limit takes those loads
+proc eco_buffer_slew_loads {limit_ps buffer_cell} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit_ps || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict lappend nets [get_full_name $net] [get_full_name $pin]
+        }
+    }
+    set inserted 0
+    dict for {net_name load_names} $nets {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load_name $load_names {
+            lassign [[sta::sta_to_db_pin [get_pins $load_name]] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $load_names]
+        set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / $count) / 2)}]]
+        set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / $count) / 2)}]]
+        insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins [get_pins $load_names] \
+            -location [list $x $y] -buffer_name eco_slew_$inserted -net_name eco_slew_net_$inserted
+        puts "eco: repeater eco_slew_$inserted on $net_name for $count loads at ($x, $y)"
+        incr inserted
+    }
+    return $inserted
+}
+
 # The first round reads the routed database, a second the first round's
 set source_stage [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "5_2_route"}]
 set target_stage [expr {[info exists ::env(FLOW_ECO_TARGET)] ? $::env(FLOW_ECO_TARGET) : "5_3_eco"}]
@@ -81,7 +207,13 @@ global_route -start_incremental
 # Slew repair
 # Nothing repairs slew after global routing otherwise, and the routed
 # partition of run a734267 had 193 pins over the limit at SS.
+# The extracted slews come first, with 20 ps kept below the libraries'
+# 320 ps limit for the reroute.
+set eco_slew_limit_ps 300
 if {$slews > 0} {
+    set sized [eco_size_slew_drivers $eco_slew_limit_ps]
+    set repeaters [eco_buffer_slew_loads $eco_slew_limit_ps BUFx6f_ASAP7_75t_R]
+    puts $summary "eco: $sized slew drivers sized up, $repeaters repeaters put in, on the extracted parasitics"
     if {[catch {repair_design} message]} {
         puts $summary "eco: slew repair stopped: $message"
     }
