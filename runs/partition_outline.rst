@@ -385,3 +385,48 @@ rows above removed) ended ``SIGNOFF OPEN hiz_partition (not signed off): 25 pass
 open: clocks, electrical``. It measured 16.46 mW at TT on the workload and a static
 drop of 0.54% on VDD and 0.56% on VSS (at most 1%), and wrote the partition's figures
 to ``signoff.csv``.
+
+Run N: leaves split in the tree stage, slew repaired with scan_en free
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run N (commit ``790e3d4``, 8 threads, from the clock-tree stage on run L's placement)
+split 53 clock leaves wider than 30 um in the tree stage (the widest bank leaves, 72.3
+and 74.5 um, into two and three) and repaired slew at global routing with scan_en free
+and a 10% slew margin. The stages gave:
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+clock tree       +1.9 ps setup, +8.9 ps hold, 540 hold buffers (153 s)
+global route     -35.9 ps before repair, -1.2 ps after (TNS -1.9), hold +10.0;
+                 20 slew misses repaired (579 s)
+detailed route   24,294, 9,110, 8,884, 995, 224, 102, 6, 5, 5, 0 violations in
+                 ten passes (1,898 s)
+ECO round 1      extracted -35.0 ps, hold -4.7, 30 slew misses; +28.5 ps on its
+                 estimates, 947 nets changed
+ECO round 2      extracted -98.6 ps (TNS -2,654.0), 45 slew misses; +30.0 ps on
+                 its estimates, 200 nets changed
+final            func SS -29.1 ps (TNS -328.4), hold +19.4; FF +335.7, hold +5.2;
+                 shift SS +1,465.1, FF +1,941.3, hold +5.2
+===============  ===============================================================
+
+Every failing endpoint is an ``s1_pending`` register fed from ``u_pipeline.s0_addr[3]``.
+The path starts with ``hold7608``, a 42 ps hold buffer that global routing's hold repair
+put at the register's output, ahead of ``place4952`` and a 24-pin fanout buffer, so it
+delays every path from that bit. Hold repair checks the setup slack of the loads that
+it delays against its setup margin, which was 0. Commit ``1a7792a`` gives hold repair
+at global routing and in the ECO the block's setup margin (30 ps).
+
+Timed by hand on the final database with its SPEF (OpenSTA, one corner a session), the
+run left 36 pins over 320 ps at SS (worst 457.8 ps at an SI pin of the table), among
+them 25 clock gates' SE pins behind one BUFx2 of the scan_en tree (342.8 ps), 7 loads of
+``wire7619`` (a BUFx12f that the ECO's repair had added, 432.9 ps) and one register's
+output net. Clock slew at TT was over 60 ps at 3 pins, all on one leaf of table entry
+28's ``half_clk[1]`` (82.5 ps); the bank leaves of run L pass. Both ECO rounds' slew
+repair ran on wire-load models (EST-0027): the second found 5 slew misses where the
+extracted parasitics had 45. On run N's last ECO database with the final SPEF,
+sizing each failing net's driver up to the next drive (up to three times) left 8 misses,
+on the BUFx24 that ``wire7619`` became and on an SDFHx4 output, and a repeater halfway
+to their far loads took the count to 0 on the estimate for the new nets. Commit
+``bbf8988`` makes both steps part of each ECO round, before ``repair_design``, to 300 ps.
+Run N was not signed off.
