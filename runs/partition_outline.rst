@@ -419,7 +419,8 @@ at global routing and in the ECO the block's setup margin (30 ps).
 
 Timed by hand on the final database with its SPEF (OpenSTA, one corner a session), the
 run left 36 pins over 320 ps at SS (worst 457.8 ps at an SI pin of the table), among
-them 25 clock gates' SE pins behind one BUFx2 of the scan_en tree (342.8 ps), 7 loads of
+them clock gates' SE pins behind two BUFx2 of the scan_en tree with 25 loads each (up to
+342.8 ps), 7 loads of
 ``wire7619`` (a BUFx12f that the ECO's repair had added, 432.9 ps) and one register's
 output net. Clock slew at TT was over 60 ps at 3 pins, all on one leaf of table entry
 28's ``half_clk[1]`` (82.5 ps); the bank leaves of run L pass. Both ECO rounds' slew
