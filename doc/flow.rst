@@ -258,9 +258,16 @@ ECO and final
 The ECO stage extracts the routed database in a session of its own, because
 ``extract_parasitics`` drops the router's patches from the database in memory, and
 times the functional mode on that SPEF at SS and FF. If nothing misses, the database
-is passed on unchanged. Otherwise fillers are removed, ``repair_design`` mends slew,
-``repair_timing`` mends setup, and hold is repaired to the margin only where hold
-misses. Only the new and resized cells are legalized (the rest are locked around
+is passed on unchanged. Otherwise fillers are removed and slew is mended first on the
+extracted parasitics: the driver of each net over 300 ps is sized up to the next drive
+of the same cell and threshold voltage (up to three times), and where none is larger a
+repeater halfway to the far loads takes them. ``repair_design`` then mends what is
+left. It and ``repair_timing`` time the nets that they edit on wire-load models
+(EST-0027), so they see only part of the extracted misses: in partition run N the
+second round's ``repair_design`` found 5 slew misses where the SPEF gave 45.
+``repair_timing`` then mends setup to the block's global-route margin, and hold is
+repaired to the margin only where hold misses, keeping the setup margin (so does
+hold repair at global routing, since partition run N). Only the new and resized cells are legalized (the rest are locked around
 ``detailed_placement``), the wires of every net whose pins changed or moved are
 removed, and the global routes are patched. A repair that gained nothing passes the
 routed database on. The stage then routes the changed nets. The router can stop with
