@@ -267,7 +267,7 @@ left. It and ``repair_timing`` time the nets that they edit on wire-load models
 second round's ``repair_design`` found 5 slew misses where the SPEF gave 45.
 ``repair_timing`` then mends setup to the block's global-route margin, and hold is
 repaired to the margin only where hold misses, within the setup margin (as at global
-hold repair at global routing, since partition run N). Only the new and resized cells are legalized (the rest are locked around
+routing, since commit ``1a7792a``). Only the new and resized cells are legalized (the rest are locked around
 ``detailed_placement``), the wires of every net whose pins changed or moved are
 removed, and the global routes are patched. A repair that gained nothing passes the
 routed database on. The stage then routes the changed nets. The router can stop with
