@@ -507,3 +507,43 @@ round a strap), left no overflow and no guide on M8, and cut the total wire leng
 445,655 to 397,865 um. Detailed routing and the ECO's detailed routing keep to M7; the
 ECO's incremental global route uses the stage's range, since a net that it reroutes
 would otherwise take the detour again.
+
+Trial 8: the south ports over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial 8 took trial 7's clock-tree database (commit ``8a9ea03``; partition run L's views
+and GDS) and ran global routing on with commit ``e5a4587`` (6 threads): global routing up
+to M8 with no capacity on M8, no repeater removal, and scan_en free during slew repair
+(commit ``790e3d4``). The clock branches stayed within 17.9 ps of each other at global
+routing (top mean 573.6 ps, partition registers 557.9 ps), so no second balancing ran.
+
+=================  ==============================================================
+Stage              Result
+=================  ==============================================================
+global route       +4.1 ps before repair, +44.2 ps after (TNS 0), hold +6.7; no
+                   overflow, M7 7.1% used, 399,450 um of wire (433 s)
+detailed route     9,261, 1,898, 1,428, 57, 0 violations in five passes (2,734 s)
+ECO round 1        extracted +40.1 ps, hold -0.2 ps, 6 slew misses; 132 hold
+                   buffers, 269 nets changed, every net routed again from its
+                   guides: 9,088 to 0 in eight passes (2,741 s)
+ECO round 2        extracted +43.1 ps, hold -0.4 ps, 2 slew misses; 5 hold
+                   buffers, 44 nets changed, routed again: 9,332 to 0 in five
+                   passes (2,720 s)
+=================  ==============================================================
+
+The final stage, with partition run L's GDS merged:
+
+========  ==========  =========  ===========  ==========
+Mode      Corner      WNS (ps)   TNS (ps)     Hold (ps)
+========  ==========  =========  ===========  ==========
+func      SS          +20.2      0            +19.6
+func      FF          +187.0     0            +0.9
+shift     SS          +912.4     0            +19.3
+shift     FF          +945.5     0            +0.1
+========  ==========  =========  ===========  ==========
+
+Setup closed from -195.9 ps in trial 7, and every south-edge input now reaches its
+register over the partitions on M7. Hold is met everywhere, with only 0.1 ps to spare in
+shift mode at FF, since each ECO round repaired hold to 10 ps on its estimates and
+the rerouted, extracted database came out 10 to 10.4 ps short of that. The top has
+19,248 cells at global routing and 112,561 with fill at the end.
