@@ -542,8 +542,10 @@ shift     SS          +912.4     0            +19.3
 shift     FF          +945.5     0            +0.1
 ========  ==========  =========  ===========  ==========
 
-Setup closed from -195.9 ps in trial 7, and every south-edge input now reaches its
-register over the partitions on M7. Hold is met everywhere, with only 0.1 ps to spare in
+Setup closed from -195.9 ps in trial 7. In the stage's guides 519 of the 618 south-edge
+port nets cross the partitions on M7; 143 have a guide longer than 5 um along the south
+margin, most of them a jog of about 10 um to the next free M7 column (read on
+``depth0_data[13]`` and ``[2]`` in the trial above), against 552 long detours in trial 7. Hold is met everywhere, with only 0.1 ps to spare in
 shift mode at FF, since each ECO round repaired hold to 10 ps on its estimates and
 the rerouted, extracted database came out 10 to 10.4 ps short of that. The top has
 19,248 cells at global routing and 112,561 with fill at the end.
