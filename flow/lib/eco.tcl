@@ -204,6 +204,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
+# Parasitics of the nets that the repair edits
+# With no estimate set, the resizer times each net that it edits on
+# wire-load models (EST-0027), and its estimates drifted far from the
+# extraction: in partition run O the second round repaired to +30.2 ps and
+# the rerouted database missed by 22.6 ps once extracted. The placement
+# estimate is therefore set first and the SPEF read again over it, so that
+# untouched nets keep their extracted parasitics and edited ones get a
+# placement estimate. A third round on run O's final database so set
+# repaired to +30.1 ps and came out at +7.8 ps once extracted.
+estimate_parasitics -placement
+read_spef $build_dir/$source_stage.spef
+
 # Slew repair
 # Nothing repairs slew after global routing otherwise, and the routed
 # partition of run a734267 had 193 pins over the limit at SS.
