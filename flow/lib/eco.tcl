@@ -204,18 +204,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# Parasitics of the nets that the repair edits
-# With no estimate set, the resizer times each net that it edits on
-# wire-load models (EST-0027), and its estimates drifted far from the
-# extraction: in partition run O the second round repaired to +30.2 ps and
-# the rerouted database missed by 22.6 ps once extracted. The placement
-# estimate is therefore set first and the SPEF read again over it, so that
-# untouched nets keep their extracted parasitics and edited ones get a
-# placement estimate. A third round on run O's final database so set
-# repaired to +30.1 ps and came out at +7.8 ps once extracted.
-estimate_parasitics -placement
-read_spef $build_dir/$source_stage.spef
-
 # Slew repair
 # Nothing repairs slew after global routing otherwise, and the routed
 # partition of run a734267 had 193 pins over the limit at SS.
@@ -226,6 +214,22 @@ if {$slews > 0} {
     set sized [eco_size_slew_drivers $eco_slew_limit_ps]
     set repeaters [eco_buffer_slew_loads $eco_slew_limit_ps BUFx6f_ASAP7_75t_R]
     puts $summary "eco: $sized slew drivers sized up, $repeaters repeaters put in, on the extracted parasitics"
+}
+
+# Parasitics of the nets that the repair edits
+# With no estimate set, the resizer times each net that it edits on
+# wire-load models (EST-0027), and its estimates drifted far from the
+# extraction: in partition run O the second round repaired to +30.2 ps and
+# the rerouted database missed by 22.6 ps once extracted. The placement
+# estimate is therefore set first and the SPEF read again over it, so that
+# untouched nets keep their extracted parasitics and edited ones get a
+# placement estimate. A third round on run O's final database so set
+# repaired to +30.1 ps and came out at +7.8 ps once extracted. It is set
+# after the sizing above, since repair_design stopped with EST-0104 when
+# cells had been swapped after it.
+estimate_parasitics -placement
+read_spef $build_dir/$source_stage.spef
+if {$slews > 0} {
     if {[catch {repair_design} message]} {
         puts $summary "eco: slew repair stopped: $message"
     }
