@@ -431,3 +431,50 @@ on the BUFx24 that ``wire7619`` became and on an SDFHx4 output, and a repeater h
 to their far loads took the count to 0 on the estimate for the new nets. Commit
 ``bbf8988`` makes both steps part of each ECO round, before ``repair_design``, to 300 ps.
 Run N was not signed off.
+
+Run O: hold repair within the setup margin, wider budgets, slew on the extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run O (commit ``1a7792a`` from the clock-tree stage, its ECO rounds at ``bbf8988``, 8
+threads) took run N's placement with the budgets of trial 8 (floorplan chapter, Port
+budgets), hold repair kept to the 30 ps setup margin, and the ECO's slew step on the
+extracted parasitics.
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+clock tree       +1.9 ps setup, +8.9 ps hold, 540 hold buffers (129 s)
+global route     -45.2 ps before repair, +24.5 ps after (TNS 0), hold +9.7;
+                 43 hold buffers against 49 in run N (577 s)
+detailed route   23,442 to 0 in twelve passes (1,841 s)
+ECO round 1      extracted -56.7 ps (TNS -612.5), hold -1.4, 37 slew misses;
+                 11 drivers sized up; setup repair stopped at RSZ-0074 at
+                 -8.8 ps on its estimates; 308 nets changed (822 s)
+ECO round 2      extracted -26.8 ps (TNS -401.0), hold +8.0, 20 slew misses;
+                 6 drivers sized up and one repeater; +30.2 ps on its
+                 estimates; 513 nets changed (1,044 s)
+final            func SS -22.6 ps (TNS -103.4, 8 endpoints), hold +22.8; FF
+                 +147.7, hold +9.1; shift SS +1,471.2, FF +1,946.2
+===============  ===============================================================
+
+The estimate at global routing (+24.5 ps) again lay far above the extracted result
+(-56.7 ps); the worst extracted path runs from ``op_select[23]`` through an INVx2 with
+39.6 fF of load (264.5 ps of slew) into bank 1's SRAM write data. Hold repair within the
+margin left ``s0_addr`` alone; the worst path at the end is the table's
+``incoming_addr[10]`` to ``applying_old[14]``.
+
+``signoff run`` of run O (``build/signoff/hiz_partition``, 4 jobs, without
+``--record``, about 17 minutes) passed 24 checks and failed slack (-22.6 ps at SS, 8 of
+7,788 endpoints) and record (no ``--record``). electrical and clocks failed only on
+their pending rows, under which nothing failed any more: no pin over the slew limit at
+any corner, and a worst clock slew of 55.4 ps at TT. It measured 16.49 mW on the
+workload at TT and a drop of 0.56% (3.9 mV).
+
+Both ECO rounds timed the nets that they edited on wire-load models (EST-0027). A third
+round on run O's final database, with the placement estimate set and the SPEF read again
+over it (so that only edited nets are estimated), repaired 28 nets to +30.1 ps on its
+estimates and came out at +7.8 ps at SS (hold +28.2 ps) and +159.9 ps at FF (hold
++9.1 ps) once rerouted (four passes) and extracted, where the second round's
+estimate had lain 52.8 ps above its result. Commit ``b19efdb`` makes that the ECO's
+estimate; with it placed ahead of the slew step's cell swaps, ``repair_design`` stopped
+with EST-0104, so commit ``0065dfb`` sets it after them.
