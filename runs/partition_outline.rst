@@ -478,3 +478,37 @@ estimates and came out at +7.8 ps at SS (hold +28.2 ps) and +159.9 ps at FF (hol
 estimate had lain 52.8 ps above its result. Commit ``b19efdb`` makes that the ECO's
 estimate; with it placed ahead of the slew step's cell swaps, ``repair_design`` stopped
 with EST-0104, so commit ``0065dfb`` sets it after them.
+
+Run Q: both ECO rounds with the placement estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run Q (commit ``0065dfb``, 8 threads) took run O's routed database through both ECO
+rounds again with the placement estimate set after the slew step. The first round came
+out exactly as run O's (setup repair stopped at RSZ-0074 at -8.8 ps on its estimates,
+308 nets changed, -26.8 ps once extracted). In the second, setup repair stopped at
+GRT-0703 (no routing segment at a pin) at +9.2 ps on its estimates after 153 nets had
+changed, and the final stage gave func SS -157.1 ps (TNS -3,016.9), hold +9.1 ps at FF.
+The worst path (``incoming_addr[10]`` to ``applying_old[11]``) passes ``place3635``, a
+BUFx5 with 39.1 fF of load and 277.3 ps of delay, one of the nets that the second round
+edited. Why that net came out so slow was not found in this session. Run Q is not used.
+
+Run P: run O with a third ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P is run O's final database taken through one more ECO round, the trial described
+under run O: ``flow/lib/eco.tcl`` as in commit ``b19efdb`` (the placement estimate set
+after ``global_route -start_incremental``; no slew miss, so no cell was swapped), run by
+hand with ``FLOW_ECO_SOURCE=6_final FLOW_ECO_TARGET=5_5_eco`` at 8 threads, then the
+final and views stages with that database in place of ``5_4_eco.odb``. The flow's own
+two rounds do not rebuild it: ``make`` at this commit gives run Q's result. The round
+changed 28 nets and rerouted them in four passes (391, 20, 3, 0).
+
+.. code-block:: text
+
+   mode func   SS  wns 7.8     tns 0.0  hold_wns 22.8
+   mode func   FF  wns 147.7   tns 0.0  hold_wns 9.1
+   mode shift  SS  wns 1471.1  tns 0.0  hold_wns 27.1
+   mode shift  FF  wns 1946.2  tns 0.0  hold_wns 9.1
+
+Timed by hand with its SPEF, one pin stood over the slew limit at SS, ``place3635/A`` at
+324.6 ps (the net of an AND2x4 with 7 loads), and no clock pin over 60 ps at TT.
