@@ -10,11 +10,11 @@ synth = "build/hiz/1_synth.v"
 odb = "build/hiz/6_final.odb"
 gds = "build/hiz/6_final.gds"
 
-# Each partition draws its own sign-off run's power at the top (16.495 mW,
-# func at TT, partition run of commit 64d26fa in runs/signoff.csv), since its
+# Each partition draws its own sign-off run's power at the top (16.489 mW,
+# func at TT, partition run P, power check of its sign-off run), since its
 # timing views carry no power; the SRAMs' share of it is their Liberty power
 [power]
-macro_mw.hiz_partition = 16.495
+macro_mw.hiz_partition = 16.489
 
 [[mode]]
 name = "func"
