@@ -512,3 +512,27 @@ changed 28 nets and rerouted them in four passes (391, 20, 3, 0).
 
 Timed by hand with its SPEF, one pin stood over the slew limit at SS, ``place3635/A`` at
 324.6 ps (the net of an AND2x4 with 7 loads), and no clock pin over 60 ps at TT.
+
+Run R: a fourth ECO round for run P's slew pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R took run P's final database through one more ECO round with ``flow/lib/eco.tcl``
+of commit ``0065dfb``, by hand as for run P. The slew step sized up three drivers and
+put one repeater on ``_18911_`` (the AND2x4, now AND2x6, whose net held ``place3635/A``);
+setup met, so nothing else was repaired, and six nets were rerouted in five passes
+(213, 21, 7, 7, 0). Once extracted and timed by hand, no pin was over the slew limit and
+no clock pin over 60 ps at TT, but setup at SS fell from +7.8 ps to -13.0 ps (TNS
+-19.6 ps; FF +159.9 ps, hold +9.1 ps): the net is on run P's worst path, and the
+repeater's delay, which the round's estimate did not show, lands on it. Run R is not
+used; run P stands with its one slew pin.
+
+Sign-off of run P
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiz_partition.toml --record`` on run P (``build/signoff/hiz_partition``,
+4 jobs, about 17 minutes, with the pending rows of commit ``f819fc4``) ended
+``SIGNOFF OPEN hiz_partition (not signed off): 26 passed; open: electrical``. slack
+passes (setup +7.8 ps at SS, hold +9.1 ps at FF), and so do clocks (clock slew 55.4 ps
+at TT, port skew 30.5 ps), drc, lvs, power (16.49 mW at TT on the workload) and ir
+(0.56%, 3.9 mV). electrical is open on ``place3635/A`` at 324.6 ps at SS. Its figures
+are in ``signoff.csv``.

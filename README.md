@@ -8,44 +8,49 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** The partition routes with no router violation and meets
-setup and hold after extraction (run L: func SS +2.1 ps, hold +6.3 ps at FF), and its
-`signoff run` passes 25 checks with two open (SIGNOFF OPEN): the scan_en buffer tree's slew (28 pins
-over 320 ps at SS) and one register's clock slew (113.6 ps at TT). The top was rebuilt
-on the routed partition's views and merged with its GDS (trial 7). It routes with no
-violation and meets hold, but misses setup by 195.9 ps at SS on the depth inputs from
-the die's south edge, whose pin nets are globally routed round the partitions on M2
-and M3 instead of over them on M7. Every open check is listed in `signoff/pending` with
-its figure and run. The RTL is frozen (design plan, RTL freeze).
+**Status: not signed off.** Both levels now meet setup and hold after extraction, and
+flat timing of the whole design passes at SS and FF in both modes. The partition (run
+P: func SS +7.8 ps, hold +9.1 ps at FF) passes every sign-off check but one: a single pin
+is over the slew limit by 4.6 ps (SIGNOFF OPEN). The top (trial 8, with run P's views and
+GDS) meets setup by 20.2 ps and hold by 0.1 ps and routes its south-edge ports over the
+partitions on M7; TOP_VERDICT. Every open check is listed in `signoff/pending` with its
+figure and run. The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
-*The top after detailed routing (trial 7): the eight partitions in two rows, the central
+*The top after detailed routing (trial 8): the eight partitions in two rows, the central
 band with the top's cells, and the sensor in the middle of the band. The routed
-partition (run L) is `runs/hiz_partition_route.png`, and the placed pictures are
+partition (run P) is `runs/hiz_partition_route.png`, and the placed pictures are
 `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
 
 ## Targets and results
 
-Figures are from this session's runs unless the last column names an earlier one.
+Figures are from this session's runs unless the last column names an earlier one. The
+partition is run P (``runs/partition_outline.rst``): run O of commit 1a7792a (ECO rounds
+at bbf8988) with a third ECO round, run by hand, whose estimate commit b19efdb made part
+of the flow. The top is trial 8 (``runs/top_ports.rst``): trial 7's clock tree, global
+routing on from commit e5a4587, and its final stage with run P's views and GDS. No
+``make signoff`` from a clean checkout was run, and the flow at this commit does not
+rebuild run P (it gives run Q, -157.1 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition +2.1 ps (sign-off's slack check passes); top -195.9 ps, TNS -2,374.3 ps, at the south depth inputs | `runs/partition_outline.rst` (run L, commits fbc91b7 to 8a9ea03), `runs/top_ports.rst` (trial 7, commits 8a9ea03 and 893569d) |
-| Hold, every mode and corner | >= 0 | partition +6.3 ps at FF; top +8.3 ps at FF | same |
-| Flat timing, both levels | WNS >= 0 | not run this session; run 909f0ca: setup -144.0 ps, hold -95.9 ps at FF | `make flat-timing`, commit 909f0ca |
-| Throughput | 256 pixels tested per cycle | 256 | `signoff run` of the partition, run L (bench) |
+| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition +7.8 ps; top +20.2 ps (sign-off's slack check passes at both levels) | run P, trial 8 |
+| Hold, every mode and corner | >= 0 | partition +9.1 ps at FF; top +0.9 ps (func) and +0.1 ps (shift) at FF | same |
+| Flat timing, both levels | WNS >= 0 | passes: func SS setup +7.8 ps, hold +26.6 ps; FF setup +204.3 ps, hold +4.9 ps; boundary paths +38.9 ps setup, +4.9 ps hold at worst | `make flat-timing` on trial 8 with run P |
+| Throughput | 256 pixels tested per cycle | 256 | `signoff run` of the partition, run P (bench) |
 | Query latency | at most 11 cycles | 10 | same |
-| Mutants | 85% and 70% | the mutants check passes at both levels (sign-offs of run L and trial 7); top 29 of 30 and 19 of 20 at commits 908ddcb and 9a1f78a, the two survivors equivalent at the ports | `runs/function_checks.rst` |
-| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18, 52.9% utilization at global route | run L |
-| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | trial 7 |
-| Partition size | about 21,000 cells planned | 40,878 at synthesis, 43,529 at global route | run L; breakdown in the design plan |
-| Top own logic | about 16,000 cells planned | 14,636 at synthesis, 19,279 at global route (1,205 hold buffers after the tree) | trial 7 |
-| Detailed routing | no violation | partition 0 after twelve passes (34 minutes at 11 threads); top 0 after seven passes | runs L and trial 7 |
-| Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | partition: clock slew 113.6 ps at one register; top: clock slew 49.3 ps (passes), port skew 72.7 ps at one raster input register | sign-off of run L and of trial 7 |
-| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.46 mW, drop 0.54% VDD and 0.56% VSS (at most 1%); top 145.9 mW, drop 0.60% VDD, 1.26% VSS and 0.11% VDD_SNS (at most 2%); both checks pass at both levels | sign-off of run L and of trial 7 |
-| DRC, LVS | clean | both pass at both levels (the top with the partition's GDS merged) | sign-off of run L and of trial 7 |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (25 passed; clocks, electrical); top FAIL (20 passed; slack, clocks, electrical, levels open; record) | `signoff/pending` |
+| Mutants | 85% and 70% | the mutants check passes at both levels (sign-offs of run P and trial 8) | `runs/function_checks.rst` |
+| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18 | run P |
+| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | trial 8 |
+| Partition size | about 21,000 cells planned | 40,878 at synthesis, 101,930 with fill at the end | run P; breakdown in the design plan |
+| Top own logic | about 16,000 cells planned | 14,636 at synthesis, 19,248 at global route, 112,561 with fill | trial 8 |
+| Detailed routing | no violation | partition 0 after twelve passes; top 0 after five passes, and after each ECO reroute | runs O and trial 8 |
+| Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | both pass at both levels (partition clock slew 55.4 ps, port skew 30.5 ps) | sign-offs of run P and trial 8 |
+| Slew | 320 ps | one pin over at each level: partition 324.6 ps, top 346.1 ps, both at SS | same |
+| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.49 mW, drop 0.56%; TOP_POWER | same |
+| DRC, LVS | clean | partition passes; TOP_DRC | same |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (electrical); TOP_SIGNOFF | `signoff/pending` |
 
 ## Building and testing
 
@@ -101,17 +106,15 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Top setup at the south depth inputs (-195.9 ps at SS): the global route of each such
-  pin net leaves the pin on M2 and M3 along the south margin and round the partitions
-  through the edge channel, though the pins are on M7 and M7 is nearly empty over the
-  partitions. The ECO cannot mend it; each full reroute made it worse
-  (`runs/top_ports.rst`, trial 7).
-- Partition slew on the scan_en buffer tree (28 pins at SS) and one register's clock
-  slew at TT. Freeing scan_en and splitting wide clock leaves in the ECO made the
-  partition worse (run M), so they must be mended before routing.
-- Partition port budgets: the top's measured side exceeds the partition's budgets on the
-  update inputs, `rst_n`, `scan_in` and `update_ready` (floorplan chapter, Port budgets);
-  the partition was not rebuilt with new budgets.
-- Flat timing and the top's full sign-off figures wait for a top that meets timing.
-- The release (tag `v1.0`) was not cut: no `make signoff` from a clean checkout has
-  passed.
+- Slew at one pin of each level (partition `place3635/A` 324.6 ps, top `hold7266/A`
+  346.1 ps, both at SS). The ECO's slew step on the extracted parasitics (commit
+  bbf8988) found none on run P's last database before its third round, which edited
+  that net; at the top the step was not run (trial 8's ECO predates it).
+- Reproducibility: the flow at this commit gives the partition of run Q (-157.1 ps,
+  both ECO rounds with the placement estimate; one stopped at GRT-0703), not run P, and
+  the top's global route onward was run at commit e5a4587. A clean `make signoff` was
+  not run, so the release (tag `v1.0`) was not cut.
+- Partition budgets were re-derived from trial 8's global route (floorplan chapter,
+  Port budgets); the partition's run O/P was built with them, the top's trial 8 was not
+  re-measured after routing.
+- Hand-off views (`make handoff`) were not rebuilt from these databases.
