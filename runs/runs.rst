@@ -333,3 +333,69 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after seven passes, and after each ECO round
      - 3,190.9 (global route)
      - ``top_ports.rst``
+   * - partition N, leaves split in the tree stage, scan_en free at global routing
+     - ``790e3d4``
+     - partition
+     - final and views
+     - -29.1 (extracted)
+     - -328.4
+     - 5.2 (FF)
+     - 0
+     - 0 after ten passes, and after each ECO round
+     - 
+     - ``partition_outline.rst``
+   * - top trial 8, global routing up to M8 with no M8 capacity
+     - ``8a9ea03`` (to the tree), ``e5a4587`` (from global route)
+     - top
+     - final with run P's views and GDS, ``signoff run --record``
+     - +20.2 (extracted)
+     - 0
+     - 0.1 (FF, shift)
+     - 0
+     - 0 after five passes, and after each ECO round
+     - 25,820.3 (final, with fill)
+     - ``top_ports.rst``
+   * - partition O, budgets of trial 8, hold within the setup margin
+     - ``1a7792a``, ECO ``bbf8988``
+     - partition
+     - final, views, ``signoff run``
+     - -22.6 (extracted)
+     - -103.4
+     - 9.1 (FF)
+     - 0
+     - 0 after twelve passes, and after each ECO round
+     - 
+     - ``partition_outline.rst``
+   * - partition Q, both ECO rounds with the placement estimate
+     - ``0065dfb``
+     - partition
+     - final and views
+     - -157.1 (extracted)
+     - -3,016.9
+     - 9.1 (FF)
+     - 0
+     - 0 after each ECO round
+     - 
+     - ``partition_outline.rst``
+   * - partition P, run O with a third ECO round by hand
+     - ``1a7792a``, ``bbf8988``, round 3 as ``b19efdb``
+     - partition
+     - final, views, ``signoff run --record``
+     - +7.8 (extracted)
+     - 0
+     - 9.1 (FF)
+     - 0
+     - 0 after four passes of the third round
+     - 12,194.1 (final, with fill)
+     - ``partition_outline.rst``
+   * - partition R, run P with a fourth ECO round for slew
+     - ``0065dfb`` (round by hand)
+     - partition
+     - extracted, timed by hand
+     - -13.0 (extracted)
+     - -19.6
+     - 9.1 (FF)
+     - 0
+     - 0 after five passes
+     - 
+     - ``partition_outline.rst``
