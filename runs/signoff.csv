@@ -1,36 +1,36 @@
 name,figure,value
-hiz,bench_cycles,6528
-hiz,bench_latency_cycles,9
+hiz,bench_cycles,6525
+hiz,bench_latency_cycles,10
 hiz,bench_pixels_per_cycle,256
-hiz,bench_window_end_ns,6443
-hiz,bench_window_start_ns,300
-hiz,cell_area_um2,3546.47
-hiz,core_area_um2,177060
-hiz,die_area_um2,177703
+hiz,bench_window_end_ns,6444
+hiz,bench_window_start_ns,301
+hiz,cell_area_um2,3216.58
+hiz,core_area_um2,169916
+hiz,die_area_um2,170552
 hiz,excepted_endpoints,8
 hiz,exceptions,6
-hiz,hold_slack_ns,-0.066275
+hiz,hold_slack_ns,0.000907
 hiz,max_delays_ns,1
 hiz,period_ns,1
-hiz,power_mw,146.006
-hiz,setup_slack_ns,-0.161539
-hiz,synth_cells,13279
-hiz,timed_endpoints,19676
-hiz,wire_length_um,395874
+hiz,power_mw,144.736
+hiz,setup_slack_ns,0.020182
+hiz,synth_cells,14627
+hiz,timed_endpoints,22068
+hiz,wire_length_um,362421
 hiz_partition,bench_cycles,6525
 hiz_partition,bench_latency_cycles,10
 hiz_partition,bench_pixels_per_cycle,256
 hiz_partition,bench_window_end_ns,6444
 hiz_partition,bench_window_start_ns,301
-hiz_partition,cell_area_um2,5380.12
+hiz_partition,cell_area_um2,5396.35
 hiz_partition,core_area_um2,15559.4
 hiz_partition,die_area_um2,15830.9
 hiz_partition,excepted_endpoints,0
 hiz_partition,exceptions,2
-hiz_partition,hold_slack_ns,0.006299
+hiz_partition,hold_slack_ns,0.009141
 hiz_partition,period_ns,1
-hiz_partition,power_mw,16.4583
-hiz_partition,setup_slack_ns,0.002142
+hiz_partition,power_mw,16.4886
+hiz_partition,setup_slack_ns,0.007849
 hiz_partition,synth_cells,40878
 hiz_partition,timed_endpoints,15590
-hiz_partition,wire_length_um,470749
+hiz_partition,wire_length_um,470810

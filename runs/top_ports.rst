@@ -549,3 +549,35 @@ margin, most of them a jog of about 10 um to the next free M7 column (read on
 shift mode at FF, since each ECO round repaired hold to 10 ps on its estimates and
 the rerouted, extracted database came out 10 to 10.4 ps short of that. The top has
 19,248 cells at global routing and 112,561 with fill at the end.
+
+Sign-off of trial 8
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiz.toml -j 6 --record`` on trial 8 with partition run P's GDS and
+views (``build/signoff/hiz``, 2,796 s for the slowest check, drc) ended
+``SIGNOFF OPEN hiz (not signed off): 26 passed; open: electrical, levels``.
+
+.. code-block:: text
+
+   slack  passes: setup +20.2 ps at func SS, hold +0.9 ps (func) at FF
+   clocks passes: clock slew 48.9 ps at TT, port skew 41.3 ps
+   power  144.7 mW on the workload at TT, with each partition at run P's 16.489 mW
+   ir     drop 1.24% (8.65 mV) at the worst net
+   drc    0 violations on the 343 windows that the deck ran
+   electrical  open: hold7266/A at 346.1 ps at SS (at most 320), in both modes
+   levels      open: the partition's own run says OPEN (one slew pin)
+
+Trial 7's misses at the south inputs, its port skew (72.7 ps) and its 193 slew pins are
+gone, and the 9 ports without a buffer have their buffers again. levels first failed
+because the partition's run lay in another folder; with it copied to
+``build/signoff/hiz_partition``, ``--only levels`` read it as OPEN, under its pending
+row.
+
+The project's own checks on the same databases: ``make flat-timing`` PASS (func SS
+setup +7.8 ps, hold +26.6 ps; FF setup +204.3 ps, hold +4.9 ps; worst boundary paths
++38.9 ps setup and +4.9 ps hold), ``make sensor-timing`` PASS, ``make ir-share`` PASS
+(VDD 0.543% in the partition and 0.598% at the top, 1.141% of 3%; VDD_SNS 0.111% of 2%;
+the top's load equal to run P's power within 0.0004 mW), ``make scan-sim`` and
+``make reset-sim`` PASS at both levels. ``make handoff`` stopped at its input check,
+because run P's databases are not one run of the flow (its third ECO round was run by
+hand); no hand-off folder was built.
