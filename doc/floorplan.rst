@@ -200,8 +200,9 @@ in this mode.
 The wider input budgets leave the partition 610 ps for ``update_valid`` and ``rst_n``
 and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
 ``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin.
-Partition run N was built with the old budgets; its sign-off is timed with these
-(``runs/partition_outline.rst``).
+Partition runs O and P were built and signed off with these budgets; run N and earlier
+runs had the old ones (``runs/partition_outline.rst``). The top's side was measured at
+global routing only, not again on the routed top.
 
 Top level
 ---------

@@ -13,7 +13,7 @@ flat timing of the whole design passes at SS and FF in both modes. The partition
 P: func SS +7.8 ps, hold +9.1 ps at FF) passes every sign-off check but one: a single pin
 is over the slew limit by 4.6 ps (SIGNOFF OPEN). The top (trial 8, with run P's views and
 GDS) meets setup by 20.2 ps and hold by 0.1 ps and routes its south-edge ports over the
-partitions on M7; TOP_VERDICT. Every open check is listed in `signoff/pending` with its
+partitions on M7; its `signoff run` passes 26 checks and is open on one slew pin and on the partition's open run (SIGNOFF OPEN). Every open check is listed in `signoff/pending` with its
 figure and run. The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
@@ -48,9 +48,9 @@ rebuild run P (it gives run Q, -157.1 ps).
 | Detailed routing | no violation | partition 0 after twelve passes; top 0 after five passes, and after each ECO reroute | runs O and trial 8 |
 | Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | both pass at both levels (partition clock slew 55.4 ps, port skew 30.5 ps) | sign-offs of run P and trial 8 |
 | Slew | 320 ps | one pin over at each level: partition 324.6 ps, top 346.1 ps, both at SS | same |
-| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.49 mW, drop 0.56%; TOP_POWER | same |
-| DRC, LVS | clean | partition passes; TOP_DRC | same |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (electrical); TOP_SIGNOFF | `signoff/pending` |
+| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.49 mW, drop 0.56%; top 144.7 mW, drop 1.24%; shared VDD drop 1.14% of 3%, VDD_SNS 0.11% (`make ir-share` passes) | same |
+| DRC, LVS | clean | partition passes; top passes (0 violations, partition GDS merged) | same |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (electrical); top OPEN (26 passed; electrical, levels) | `signoff/pending` |
 
 ## Building and testing
 
@@ -63,8 +63,10 @@ N failed`. A clean clone of commit ebc18c4 ran it with an empty home folder,
 0 failed in 44.0 minutes; commit 38b4b4a with `THREADS=2 SIGNOFF_JOBS=2` took 24.7
 minutes and commit 908ddcb with `THREADS=4 SIGNOFF_JOBS=4` took 17.3
 minutes. With the defaults (8 threads and 6 sign-off jobs) on an idle machine it took
-19.6 minutes at commit a45a5fa, and a clean clone of commit 0ba8068 with an empty home
-folder gave 11 passed, 0 failed in about 11 minutes.
+19.6 minutes at commit a45a5fa, a clean clone of commit 0ba8068 with an empty home
+folder gave 11 passed, 0 failed in about 11 minutes, and a clean clone of commit
+326a648 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3`, beside two routing
+runs, gave 11 passed, 0 failed in 15.5 minutes.
 
 | Command | Result |
 |---|---|
@@ -115,6 +117,6 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   the top's global route onward was run at commit e5a4587. A clean `make signoff` was
   not run, so the release (tag `v1.0`) was not cut.
 - Partition budgets were re-derived from trial 8's global route (floorplan chapter,
-  Port budgets); the partition's run O/P was built with them, the top's trial 8 was not
-  re-measured after routing.
+  Port budgets) and runs O and P were built with them; the top's side was not measured
+  again on the routed top. Flat timing passes across every boundary.
 - Hand-off views (`make handoff`) were not rebuilt from these databases.
