@@ -9,11 +9,11 @@ is specified in the interface specification, and the floorplan chapter derives t
 positions and the power grid.
 
 The clock, timing, power and IR figures below come from the top's latest layout,
-trial 7, routed and extracted with the views and GDS of partition run L, the first
-partition of the current outline to pass routing and timing. The top of trial 7 still
-misses setup by 195.9 ps at SS on its south-edge inputs, and its scan figures come from
-the earlier run ``909f0ca``, so every figure here must be refreshed from the hand-off
-that you receive. The pin order, the supplies and the rules stay as given here.
+trial 8, routed and extracted, with the views and GDS of partition run P; figures from
+earlier runs name their run. Both levels meet setup and hold and flat timing passes,
+but neither level is signed off (one slew pin each), and no hand-off folder was built
+from these databases, so every figure here must be refreshed from the hand-off that you
+receive. The pin order, the supplies and the rules stay as given here.
 
 Outline and pins
 ----------------
@@ -111,16 +111,16 @@ partition's own power run.
 ===========  ======  =========================  =========================================
 Net          Budget  Measured                   Run
 ===========  ======  =========================  =========================================
-``VDD``      1%      0.543% in the partition    sign-off of partition run L
-``VSS``      1%      0.565% in the partition    same
-``VDD``      2%      0.599% at the top          sign-off of top trial 7
-``VSS``      2%      1.256% at the top          same, worst at the sensor
+``VDD``      1%      0.543% in the partition    sign-off of partition run P
+``VSS``      1%      0.564% in the partition    same
+``VDD``      2%      0.598% at the top          sign-off of top trial 8
+``VSS``      2%      1.236% at the top          same, worst at the sensor
 ``VDD_SNS``  2%      0.111%                     same
 ===========  ======  =========================  =========================================
 
-The two runs' VDD drops add up to about 1.14% of the 3% budget. That sum was worked out
-by hand; ``make ir-share``, which adds them from the two reports, was not run on these
-runs.
+The two runs' VDD drops add up to 1.141% of the 3% budget (``make ir-share`` on the
+sign-off reports of run P and trial 8, which also checks that the top loads each
+partition with run P's 16.489 mW).
 
 Clock
 -----
@@ -131,14 +131,15 @@ ps of hold uncertainty for your jitter and skew. Every port budget counts from t
 mean clock arrival at the unit's registers. Balance your tree so that the registers
 that drive and capture the unit's ports are clocked at that mean arrival.
 
-The insertion delay of trial 7 is as follows, in ps. The flow reports the clock at SS
+The insertion delay is as follows, in ps: the mean arrival from trial 8, the other rows
+from trial 7 (whose clock tree trial 8 kept) and partition run L's views. The flow reports the clock at SS
 and FF only (``build/hiz/reports/final_clock_ss.txt`` and ``final_clock_ff.txt``), so TT
 has only sign-off's mean arrival.
 
 ======================================  =====  =====  =====  =========================
 Figure                                  SS     TT     FF     Source
 ======================================  =====  =====  =====  =========================
-Mean arrival at the registers           506.7  381.7  311.1  sign-off, clock_arrival
+Mean arrival at the registers           508.9  383.4  312.4  sign-off of trial 8
 Partition ``clk`` pin, on the worst     233.1         144.1  ``final_clock_*.txt``
 skew path
 Setup skew on that path, with           334.2         221.4  ``final_clock_*.txt``
@@ -150,8 +151,8 @@ Partition's own tree, most              289.3  217.5  179.4  partition views
 The worst skew path at SS is from ``u_reset.partition_rst_n[0]``, clocked at 551.2 ps,
 to ``u_partition_7/clk``. The partition's own tree is the least and most clock tree path
 of its timing views, which start at its ``clk`` pin. Sign-off gives a clock skew of
-340.4 ps over all registers and a port skew of 72.7 ps for trial 7 (``signoff run
-signoff/hiz.toml``), over the limit at one raster input register.
+301.2 ps over all registers and a port skew of 41.3 ps for trial 8 (``signoff run
+signoff/hiz.toml``), within the 50 ps limit.
 
 The port budgets are the time that your side of each path may take, counted from the
 mean arrival: the latest arrival of an input after that edge, and the time that an
@@ -284,15 +285,12 @@ These figures are estimates:
 The unit is not signed off. ``signoff/pending`` lists every open check. These are the
 main ones:
 
-- The partition at the current outline has not finished detailed routing (3,525
-  violations after five router passes), so it has no GDS, and the top has no merged
-  GDS, DRC, LVS, power or IR run.
-- The top routes with no router violation, but without its post-route repair it misses
-  setup by 95.4 ps at SS on the pixel outputs and hold by 14.9 ps at FF, and 50 clock
-  pins on one gated branch have a clock slew of 103.8 ps at TT.
-- The top's side of the update inputs, ``rst_n``, ``scan_in`` and ``update_ready``
-  needs more than the partition's port budgets (floorplan chapter, Port budgets).
-- Flat timing has not run on a layout of the current outline.
+- One pin over the 320 ps slew limit at SS at each level: ``place3635/A`` in the
+  partition (324.6 ps) and ``hold7266/A`` at the top (346.1 ps).
+- The partition of run P had a third ECO round run by hand; the committed flow does not
+  yet rebuild it, and no hand-off folder was built from these databases.
+- The top's side of the port budgets was measured at global routing of trial 8, not on
+  the routed top; flat timing passes across every boundary.
 
 Hand-off views
 --------------
