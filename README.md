@@ -66,7 +66,8 @@ minutes. With the defaults (8 threads and 6 sign-off jobs) on an idle machine it
 19.6 minutes at commit a45a5fa, a clean clone of commit 0ba8068 with an empty home
 folder gave 11 passed, 0 failed in about 11 minutes, and a clean clone of commit
 326a648 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3`, beside two routing
-runs, gave 11 passed, 0 failed in 15.5 minutes.
+runs, gave 11 passed, 0 failed in 15.5 minutes. A clean clone of commit 68b8b36 with an
+empty home folder and the defaults gave 11 passed, 0 failed in 11.0 minutes.
 
 | Command | Result |
 |---|---|
