@@ -547,7 +547,7 @@ port nets cross the partitions on M7; 143 have a guide longer than 5 um along th
 margin, most of them a jog of about 10 um to the next free M7 column (read on
 ``depth0_data[13]`` and ``[2]`` in the trial above), against 552 long detours in trial 7. Hold is met everywhere, with only 0.1 ps to spare in
 shift mode at FF, since each ECO round repaired hold to 10 ps on its estimates and
-the rerouted, extracted database came out 10 to 10.4 ps short of that. The top has
+the rerouted, extracted database came out 9.1 to 10.4 ps short of that. The top has
 19,248 cells at global routing and 112,561 with fill at the end.
 
 Sign-off of trial 8
