@@ -79,8 +79,11 @@ $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb FORCE
 $$($(1)_DIR)/stamps/eco2: $$($(1)_DIR)/5_3_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_eco.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
+$$($(1)_DIR)/stamps/eco3: $$($(1)_DIR)/5_4_eco.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_5_eco.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_5_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
 
 $$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$(VIEWS_FROM).odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/$(VIEWS_FROM).odb $$(wildcard $$($(1)_DIR)/$(VIEWS_FROM).spef) $(FLOW_LIB) flow/lib/views.tcl $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
@@ -129,6 +132,12 @@ $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/stamps/eco2
 	$$(call run_openroad,flow/lib/eco.tcl,$(1),5_4_eco,FLOW_ECO_SOURCE=5_3_eco FLOW_ECO_TARGET=5_4_eco)
 	@cat $$($(1)_DIR)/reports/eco2_summary.txt
 
+# A third round, which passes a database that meets timing on unchanged
+$$($(1)_DIR)/5_5_eco.odb: $$($(1)_DIR)/stamps/eco3
+	$$(call run_openroad,flow/lib/extract.tcl,$(1),5_4_extract,FLOW_STAGE=5_4_eco)
+	$$(call run_openroad,flow/lib/eco.tcl,$(1),5_5_eco,FLOW_ECO_SOURCE=5_4_eco FLOW_ECO_TARGET=5_5_eco)
+	@cat $$($(1)_DIR)/reports/eco3_summary.txt
+
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 	$$(call run_openroad,flow/lib/final.tcl,$(1),6_final)
 	@echo "run: GDS for $(1), log in $$($(1)_DIR)/6_gds.log"
@@ -163,7 +172,7 @@ $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-views: $$($(1)_DIR)/views/$(1)_tt.lib
 $(2)-grt: $$($(1)_DIR)/5_1_grt.odb
 $(2)-route: $$($(1)_DIR)/5_2_route.odb
-$(2)-eco: $$($(1)_DIR)/5_4_eco.odb
+$(2)-eco: $$($(1)_DIR)/5_5_eco.odb
 $(2)-final: $$($(1)_DIR)/6_final.odb
 
 # Check the placed design against its constraints in both modes: names that

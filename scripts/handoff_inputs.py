@@ -16,7 +16,8 @@ CHAIN = [
     ("drt", "5_1_grt.odb", "5_2_route.odb"),
     ("eco", "5_2_route.odb", "5_3_eco.odb"),
     ("eco2", "5_3_eco.odb", "5_4_eco.odb"),
-    ("final", "5_4_eco.odb", "6_final.odb"),
+    ("eco3", "5_4_eco.odb", "5_5_eco.odb"),
+    ("final", "5_5_eco.odb", "6_final.odb"),
 ]
 FINAL = ["6_final.odb", "6_final.v", "6_final.def", "6_final.spef", "6_final.gds", "6_final.lefs"]
 CORNERS = ["ss", "tt", "ff"]

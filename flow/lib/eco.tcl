@@ -145,7 +145,7 @@ proc eco_buffer_slew_loads {limit_ps buffer_cell} {
 # The first round reads the routed database, a second the first round's
 set source_stage [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "5_2_route"}]
 set target_stage [expr {[info exists ::env(FLOW_ECO_TARGET)] ? $::env(FLOW_ECO_TARGET) : "5_3_eco"}]
-set tag [expr {$target_stage eq "5_3_eco" ? "eco" : "eco2"}]
+set tag [dict get {5_3_eco eco 5_4_eco eco2 5_5_eco eco3} $target_stage]
 read_db $build_dir/$source_stage.odb
 read_corner_libraries $repair_corners
 set ::clock_tree_built 1
@@ -229,11 +229,18 @@ if {$slews > 0} {
 # cells had been swapped after it.
 estimate_parasitics -placement
 read_spef $build_dir/$source_stage.spef
-if {$slews > 0} {
-    if {[catch {repair_design} message]} {
+
+# Repair slew with a margin, before and after setup repair
+# Setup repair sizes up loads, which adds pin capacitance to nets that it
+# does not otherwise edit. In partition run P the third round started with
+# no slew miss and ended with place3635/A at 324.6 ps once extracted. The
+# margin keeps such nets clear of the limit after the reroute.
+proc eco_repair_slew {summary} {
+    if {[catch {repair_design_scan_free 10} message]} {
         puts $summary "eco: slew repair stopped: $message"
     }
 }
+eco_repair_slew $summary
 
 # Setup repair
 # It repairs to the block's global-route margin: in partition run L the first
@@ -244,10 +251,23 @@ if {$slews > 0} {
 if {![info exists setup_margin]} {
     set setup_margin 0
 }
-if {$setup < 0} {
-    if {[catch {repair_timing -setup -skip_last_gasp -setup_margin $setup_margin} message]} {
+# Buffer removal is left out: removing a buffer merges the global routes of
+# its two nets, and where one of them had been edited in this round (a
+# repeater of the slew step) the merge stopped with GRT-0703 after the
+# netlist had changed. In partition run Q the round then came out at
+# -157.1 ps with a BUFx5 driving the removed buffer's loads. Without it the
+# same round repaired to +30.0 ps on its estimates.
+proc eco_repair_setup {summary margin} {
+    if {[catch {repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $margin} message]} {
         puts $summary "eco: setup repair stopped: $message"
         puts "eco: setup repair stopped: $message"
+    }
+}
+if {$setup < 0} {
+    eco_repair_setup $summary $setup_margin
+    eco_repair_slew $summary
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+        eco_repair_setup $summary $setup_margin
     }
 }
 

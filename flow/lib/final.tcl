@@ -6,7 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/finish_kit.tcl
 source flow/$block/clock.tcl
 
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_5_eco.odb
 global_connect
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
