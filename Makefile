@@ -24,14 +24,16 @@ ci:
 
 # Sign-off: both levels from the committed files to GDS, the command at each
 # level, then the project's own checks. Each run keeps its own folder.
+# SIGNOFF_FLAGS can add --record (to write runs/signoff.csv) or --release.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: signoff-partition signoff-top own-checks
 
 signoff-partition: partition-final partition-views
-	signoff run signoff/hiz_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/hiz_partition
+	signoff run signoff/hiz_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hiz_partition
 
 signoff-top: top-final signoff-partition
-	signoff run signoff/hiz.toml -j $(SIGNOFF_JOBS) --out build/signoff/hiz
+	signoff run signoff/hiz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hiz
 
 own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing sensor-timing ir-share
 

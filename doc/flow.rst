@@ -96,9 +96,9 @@ route                               SS and FF on its parasitics, incremental rer
 detailed    ``flow/lib/drt.tcl``    detailed routing along the guides, filler cells
 route
 ECO         ``flow/lib/eco.tcl``    slew, setup and hold repair on extracted
-                                    parasitics and a reroute, in two rounds
-                                    (``5_3_eco``, then ``5_4_eco`` on the first
-                                    round's database, extracted again)
+                                    parasitics and a reroute, in three rounds
+                                    (``5_3_eco``, ``5_4_eco`` and ``5_5_eco``, each
+                                    on the last round's database, extracted again)
 final       ``flow/lib/final.tcl``  final database, DEF, netlist and SPEF, then
                                     ``scripts/gds.py`` and the timing of each corner
                                     (``flow/lib/final_timing.tcl``)
@@ -261,13 +261,20 @@ times the functional mode on that SPEF at SS and FF. If nothing misses, the data
 is passed on unchanged. Otherwise fillers are removed and slew is mended first on the
 extracted parasitics: the driver of each net over 300 ps is sized up to the next drive
 of the same cell and threshold voltage (up to three times), and where none is larger a
-repeater halfway to the far loads takes them. ``repair_design`` then mends what is
-left. It and ``repair_timing`` time the nets that they edit on wire-load models
-(EST-0027), so they see only part of the extracted misses: in partition run N the
-second round's ``repair_design`` found 5 slew misses where the SPEF gave 45.
-``repair_timing`` then mends setup to the block's global-route margin, and hold is
-repaired to the margin only where hold misses, within the setup margin (as at global
-routing, since commit ``1a7792a``). Only the new and resized cells are legalized (the rest are locked around
+repeater halfway to the far loads takes them. The placement estimate is then set and
+the SPEF read again over it, so that the nets that the repair edits are timed on the
+estimate while the others keep their extracted parasitics. Without it the resizer
+timed edited nets on wire-load models (EST-0027), and in partition run N the second
+round's ``repair_design`` found 5 slew misses where the SPEF gave 45. ``repair_design``
+then mends slew with the scan enable free and a 10% slew margin, and ``repair_timing``
+mends setup to the block's global-route margin. Setup repair removes no buffer: the
+merge of two nets' global routes that a removal makes stopped with GRT-0703 in
+partition run Q, after the netlist had changed, and left a BUFx5 driving the removed
+buffer's loads (-157.1 ps once extracted). ``repair_design`` runs again after it,
+because setup repair sizes up loads and so adds pin capacitance to nets that it does
+not otherwise edit (run P ended with one pin at 324.6 ps that way), and setup repair
+runs once more if the margin is then lost. Hold is repaired to the margin only where
+hold misses, within the setup margin (as at global routing, since commit ``1a7792a``). Only the new and resized cells are legalized (the rest are locked around
 ``detailed_placement``), the wires of every net whose pins changed or moved are
 removed, and the global routes are patched. A repair that gained nothing passes the
 routed database on. The stage then routes the changed nets. The router can stop with
@@ -276,8 +283,10 @@ times at one scan flop's SI pin in trial 6 of the top. The stage then removes ev
 signal wire and routes the block again from its guides. The top does that from the
 start (``flow/hiz/eco_route.tcl``), because its router's first pass over the repaired
 database left more violations (13,845) than the first pass from the guides (10,089).
-``reports/eco_summary.txt`` gives the slacks before and after the repair and what the
-stage did.
+``reports/eco_summary.txt`` (``eco2_summary.txt`` and ``eco3_summary.txt`` for the later
+rounds) gives the slacks before and after the repair and what the round did. A round on
+a database that meets setup, hold and slew passes it on unchanged, so a third round
+after a second that closed costs only its extraction and timing.
 
 The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
 SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the
