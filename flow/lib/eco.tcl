@@ -154,6 +154,26 @@ set_dont_use_cells
 apply_cell_padding
 set_global_route_layers
 
+# Scale the estimate of signal wires to the extraction
+# The placement estimate takes each net's Steiner tree, while the routes
+# detour round one another. A block sets eco_wire_scale in
+# flow/<block>/eco_route.tcl, from its own extracted and estimated wire
+# capacitance, so that the nets that the repair edits are timed that much
+# longer.
+if {![info exists eco_wire_scale]} {
+    set eco_wire_scale 1.0
+}
+if {$eco_wire_scale != 1.0} {
+    set rc_file [open $platform_dir/setRC.tcl]
+    set rc_text [read $rc_file]
+    close $rc_file
+    if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> wire_r wire_c]} {
+        error "eco: no signal wire RC in $platform_dir/setRC.tcl"
+    }
+    set_wire_rc -signal -resistance [expr {$wire_r * $eco_wire_scale}] -capacitance [expr {$wire_c * $eco_wire_scale}]
+    puts "eco: signal wire RC scaled by $eco_wire_scale"
+}
+
 # Time the functional mode on the extracted parasitics
 # Shift mode is left to the final stage: its constraints count port budgets
 # from the tree too, so the two cannot share one session, and its paths have
@@ -178,6 +198,16 @@ if {!$needed} {
     exit
 }
 
+# A cell's footprint: its master without the threshold-voltage suffix
+# The kit's L, R and SL flavors of a cell have the same pins and
+# obstructions and differ only in their implant layers, so a swap between
+# them needs no new placement or route. Partition run S's first round swapped
+# 194 cells in this way and rerouted every net on them (849 nets).
+proc master_footprint {name} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $name {} footprint
+    return $footprint
+}
+
 # Remember every net and its pins, so that the nets that change are known
 proc net_pins {} {
     set pins [dict create]
@@ -188,7 +218,7 @@ proc net_pins {} {
         set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[master_footprint [[$inst getMaster] getName]]"
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -311,7 +341,15 @@ dict for {name pins} $repaired {
         incr edits
     }
 }
-if {$edits == 0} {
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        incr swapped
+    }
+}
+puts $summary "eco: $swapped cells resized or swapped to another threshold voltage"
+if {$edits == 0 && $swapped == 0} {
     puts $summary "eco: repair changed no net, the routed database passed on unchanged"
     close $summary
     file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
@@ -325,7 +363,7 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
         set name [$inst getName]
-        if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $before_masters $name] && [master_footprint [dict get $before_masters $name]] eq [master_footprint [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -356,13 +394,6 @@ dict for {name pins} $after {
 }
 puts $summary "eco: $changed nets changed"
 
-if {$changed == 0} {
-    puts $summary "eco: nothing changed, the routed database passed on unchanged"
-    close $summary
-    file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
-    file mtime $build_dir/$target_stage.odb [clock seconds]
-    exit
-}
 global_route -end_incremental
 write_db $build_dir/${target_stage}_placed.odb
 
@@ -395,8 +426,13 @@ proc rip_up_signal_wires {} {
 if {![info exists eco_route_from_guides]} {
     set eco_route_from_guides 0
 }
-set routed 0
-if {!$eco_route_from_guides} {
+
+# Threshold-voltage swaps alone keep every wire
+set routed [expr {$changed == 0}]
+if {$routed} {
+    puts $summary "eco: no net changed, so nothing is routed again"
+}
+if {!$routed && !$eco_route_from_guides} {
     if {[catch {detailed_route -output_drc $build_dir/reports/${tag}_drc.rpt \
             -droute_end_iter $eco_route_iterations -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
