@@ -274,9 +274,15 @@ buffer's loads (-157.1 ps once extracted). ``repair_design`` runs again after it
 because setup repair sizes up loads and so adds pin capacitance to nets that it does
 not otherwise edit (run P ended with one pin at 324.6 ps that way), and setup repair
 runs once more if the margin is then lost. Hold is repaired to the margin only where
-hold misses, within the setup margin (as at global routing, since commit ``1a7792a``). Only the new and resized cells are legalized (the rest are locked around
+hold misses, within the setup margin (as at global routing, since commit ``1a7792a``).
+The estimate of the edited nets is scaled by the block's ``eco_wire_scale``
+(``flow/<block>/eco_route.tcl``; 1.25 for the partition), because the routed nets
+carry more wire than their Steiner trees: on the first ECO database of partition run S,
+1,096 sampled nets had 1.23 times their estimated wire capacitance once extracted. Only the new and resized cells are legalized (the rest are locked around
 ``detailed_placement``), the wires of every net whose pins changed or moved are
-removed, and the global routes are patched. A repair that gained nothing passes the
+removed, and the global routes are patched. A cell swapped to another threshold
+voltage keeps its place and its wires, since the kit's L, R and SL flavors of a cell
+have the same pins and obstructions. A repair that gained nothing passes the
 routed database on. The stage then routes the changed nets. The router can stop with
 DRT-1231 (a pin without an access point) on a pin that no edit touched, as it did three
 times at one scan flop's SI pin in trial 6 of the top. The stage then removes every

@@ -536,3 +536,46 @@ passes (setup +7.8 ps at SS, hold +9.1 ps at FF), and so do clocks (clock slew 5
 at TT, port skew 30.5 ps), drc, lvs, power (16.49 mW at TT on the workload) and ir
 (0.56%, 3.9 mV). electrical is open on ``place3635/A`` at 324.6 ps at SS. Its figures
 are in ``signoff.csv``.
+
+Run S: the committed flow from placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run S is ``make partition-final partition-views`` at 8 threads in a clone whose build
+folder held run Q. Its stamps rebuilt the chain from the floorplan: the floorplan came
+out byte for byte as before, and placement ran again because ``flow/lib/common.tcl``
+had changed since run L's placement, which runs N to R had kept. Every stage after it
+is this run's own. The first attempt (commit ``1a6af71``: no buffer removal in the
+ECO's setup repair, slew repair with a 10% margin before and after it, a third round)
+gave:
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+placement        -2.1 ps (170 s)
+clock tree       +2.3 ps setup, -7.7 ps hold (111 s)
+global route     -54.1 ps before repair, +21.1 ps after, hold +9.5; no
+                 overflow, 544,432 um of wire (493 s)
+detailed route   23,104 to 0 in eight passes (1,819 s)
+ECO round 1      extracted -30.5 ps (TNS -662.7), 33 slew misses; 22 drivers
+                 sized up; +27.2 ps on its estimates; 849 nets changed
+ECO round 2      extracted -65.8 ps (TNS -4,116.9), 7 slew misses; 5 drivers
+                 sized up and 2 repeaters; +30.1 ps on its estimates; 178 nets
+                 changed
+ECO round 3      extracted -111.1 ps (TNS -4,199.7); stopped by hand
+===============  ===============================================================
+
+Each round's estimate lay further above the extraction that followed it. The worst
+path before round 2 (``u_pipeline.s0_addr[7]`` to ``s1_pending[0]``) passes
+``place3414``, a BUFx10 whose net reaches ten loads over 55 by 54 um. Timed by hand on
+that database, the net had 46.5 fF of wire once extracted against 22.8 fF on the
+placement estimate, and its far load ``place3411/A`` saw 319.0 ps of slew against
+78.5 ps. Over 1,096 sampled nets (every 40th net of 2 to 40 pins) the extracted wire
+capacitance was 1.23 times the estimate (median 1.25, 10th and 90th percentiles 0.97
+and 1.44). Round 1 had also rerouted 849 nets, 194 of them only because a cell on
+them had been swapped to another threshold voltage, which changes neither pins nor
+obstructions in this kit.
+
+Commit ``965c8a7`` keeps the wires of cells that were only swapped to another
+threshold voltage, and times the nets that the repair edits on a signal wire RC 1.25
+times the platform's (``flow/hiz_partition/eco_route.tcl``). The three ECO rounds were
+then run again from the same routed database.
