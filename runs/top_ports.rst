@@ -581,3 +581,43 @@ the top's load equal to run P's power within 0.0004 mW), ``make scan-sim`` and
 ``make reset-sim`` PASS at both levels. ``make handoff`` stopped at its input check,
 because run P's databases are not one run of the flow (its third ECO round was run by
 hand); no hand-off folder was built.
+
+Trial 9: the committed flow from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial 9 is ``make top-final`` at commit ``1a6af71`` and 7 threads in a clone of its
+own, from synthesis on, with partition run P's views and GDS copied in (the partition's
+files held by ``make -o``). It is the first top built end to end by the flow as
+committed since the global route went up to M8, the tree stage split wide leaves and
+the ECO gained its slew step.
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+synthesis        14,636 cells (10 s)
+placement        -16.8 ps (104 s)
+clock tree       +0.5 ps setup, +9.5 ps hold (78 s)
+global route     -33.0 ps and hold -28.3 ps before repair, +21.3 ps and hold
+                 +2.3 ps after (948 hold buffers); no overflow, 398,448 um of
+                 wire (412 s)
+detailed route   9,078 to 0 in nine passes (2,451 s)
+ECO round 1      extracted +44.7 ps, hold -3.9 ps, 2 slew misses; 3 drivers
+                 sized up, hold repaired to +10.0 ps on its estimates; 302 nets
+                 changed, every signal net routed again from its guides, 9,344
+                 to 0 in nine passes (2,332 s)
+ECO rounds 2, 3  extracted +34.8 ps, hold +2.9 ps, no slew miss: passed on
+===============  ===============================================================
+
+========  ==========  =========  ===========  ==========
+Mode      Corner      WNS (ps)   TNS (ps)     Hold (ps)
+========  ==========  =========  ===========  ==========
+func      SS          +35.1      0            +25.6
+func      FF          +174.4     0            +4.4
+shift     SS          +920.5     0            +27.2
+shift     FF          +950.1     0            +4.2
+========  ==========  =========  ===========  ==========
+
+On its routed database, 478 sampled nets (every 40th net of 2 to 40 pins) had 0.98
+times their placement-estimated wire capacitance once extracted (median 1.01), so the
+top's ECO keeps the platform's wire RC (``flow/hiz/eco_route.tcl``), unlike the
+partition's.
