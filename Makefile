@@ -23,11 +23,14 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off: both levels from the committed files to GDS, the command at each
-# level, then the project's own checks. Each run keeps its own folder.
+# level, then the project's own checks. Each run keeps its own folder. The
+# own checks read the final files without depending on them, so they start
+# only after the top's sign-off, also under make -j.
 # SIGNOFF_FLAGS can add --record (to write runs/signoff.csv) or --release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: signoff-partition signoff-top own-checks
+signoff: signoff-top
+	$(MAKE) own-checks
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/hiz_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hiz_partition
