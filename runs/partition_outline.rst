@@ -579,3 +579,43 @@ Commit ``965c8a7`` keeps the wires of cells that were only swapped to another
 threshold voltage, and times the nets that the repair edits on a signal wire RC 1.25
 times the platform's (``flow/hiz_partition/eco_route.tcl``). The three ECO rounds were
 then run again from the same routed database.
+
+The second attempt (commit ``965c8a7``, the same routed database, 8 threads) gave:
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+ECO round 1      extracted -30.5 ps (TNS -662.7), 33 slew misses; 22 drivers
+                 sized up; setup repaired twice, to +30.4 ps on its estimates;
+                 517 cells resized or swapped, 401 nets changed and routed
+                 again, 10,575 to 0 in eight passes (1,185 s)
+ECO round 2      extracted +6.3 ps, hold -0.3 ps, no slew miss; hold repaired
+                 to +10.0 ps; 141 nets changed, 435 to 0 in seven passes
+                 (779 s)
+ECO round 3      extracted +5.7 ps, hold +6.5 ps, no slew miss: passed on
+                 (30 s)
+final            func SS +5.7 ps, hold +30.4; FF +152.1, hold +10.0; shift SS
+                 +1,496.5, FF +1,964.7, hold +10.0
+===============  ===============================================================
+
+Round 1's estimate now lay 24.1 ps above its extraction, against 57.7 ps in the first
+attempt, and round 2, which had only hold to mend, left setup where it was. The worst
+path at the end runs from the table's ``incoming_addr[3]`` to ``applying_old[13]``.
+
+Sign-off of run S
+~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record`` ran the
+partition's ``signoff run --record`` (``build/signoff/hiz_partition``, 5 jobs, 918 s
+for the slowest check, mutants). It ended ``SIGNOFF FAIL hiz_partition: 26 passed;
+failed: electrical``, and electrical failed only because nothing failed under its
+pending row from run P: ``nothing fails under the pending row
+hiz_partition:electrical: remove the row``. The row was removed.
+
+.. code-block:: text
+
+   slack   passes: setup +5.7 ps at func SS, hold +10.0 ps at FF
+   clocks  passes: clock slew 48.6 ps, port skew 36.5 ps, latency 288.1 ps at SS
+   power   16.552 mW on the workload at TT (SRAMs 11.436 mW, from their Liberty)
+   ir      drop 0.56% (3.94 mV)
+   drc     0 violations
