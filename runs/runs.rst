@@ -399,3 +399,36 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after five passes
      - 
      - ``partition_outline.rst``
+   * - partition S, first ECO attempt (from placement)
+     - ``1a6af71``
+     - partition
+     - ECO round 3 (stopped)
+     - -111.1 (extracted, before round 3)
+     - -4,199.7
+     - 8.3
+     - 0
+     - 0 after eight passes, and after rounds 1 and 2
+     - 
+     - ``partition_outline.rst``
+   * - partition S, threshold-voltage swaps without reroute, wire estimate 1.25
+     - ``965c8a7``
+     - partition
+     - final, views, ``signoff run --record``
+     - +5.7 (extracted)
+     - 0
+     - 10.0 (FF)
+     - 0
+     - 0 after each ECO round
+     - 5,411.5
+     - ``partition_outline.rst``
+   * - top trial 9, the committed flow with run P's views
+     - ``1a6af71``
+     - top
+     - final, ``signoff run``
+     - +35.1 (extracted)
+     - 0
+     - 4.2 (shift, FF)
+     - 0
+     - 0 after nine passes, and after the ECO round
+     - 
+     - ``top_ports.rst``
