@@ -104,12 +104,14 @@ top-check-lockup-bad: $(BUILD)/hiz/3_place.odb
 	@echo "check-bad: the chain check failed the latch on the wrong branch, as it must"
 
 # Measure the top's side of every partition boundary path at SS, on the
-# top's global-route database unless BUDGET_ODB names another
+# top's global-route database unless BUDGET_ODB names another (and
+# BUDGET_SPEF its extraction)
 BUDGET_ODB ?= $(BUILD)/hiz/5_1_grt.odb
 .PHONY: budgets budgets-bad
 budgets:
 	@mkdir -p $(BUILD)/hiz/reports
 	FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 BUDGET_ODB=$(BUDGET_ODB) BUDGET_REPORT=$(BUILD)/hiz/reports/budgets.txt \
+		$(if $(BUDGET_SPEF),BUDGET_SPEF=$(BUDGET_SPEF)) \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/boundary_budgets.tcl > $(BUILD)/hiz/budgets.log 2>&1 \
 		|| { tail -20 $(BUILD)/hiz/budgets.log; exit 1; }
 	@cat $(BUILD)/hiz/reports/budgets.txt

@@ -12,11 +12,12 @@ if {![file readable $odb_file]} {
 # constraints/hiz_partition_func.sdc. BUDGET_GROUPS replaces the list.
 set port_groups {
     {query        input  {query_valid query_op query_addr* query_tmin* query_tmax* query_we} 300 20}
-    {update       input  {update_valid update_addr* update_zmin* update_zmax*} 300 20}
-    {rst_n        input  {rst_n} 300 20}
-    {scan         input  {scan_en scan_in} 300 20}
+    {update_valid input  {update_valid} 360 20}
+    {update_data  input  {update_addr* update_zmin* update_zmax*} 460 20}
+    {rst_n        input  {rst_n} 360 20}
+    {scan         input  {scan_en scan_in} 380 20}
     {verdict      output {verdict_valid verdict_code*} 500 0}
-    {update_ready output {update_ready} 500 0}
+    {update_ready output {update_ready} 730 0}
     {status       output {hold busy} 500 0}
     {scan_out     output {scan_out} 500 0}
 }
@@ -33,11 +34,14 @@ read_mode_constraints func
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 
-# Use the global routes when the database has them
+# Use the extraction when BUDGET_SPEF names one, else the global routes when
+# the database has them
 # A stage database keeps its global routes as net guides, and
 # estimate_parasitics -global_routing fails without them. BUDGET_PARASITICS
 # (placement or global_routing) overrides the choice.
-if {[info exists ::env(BUDGET_PARASITICS)]} {
+if {[info exists ::env(BUDGET_SPEF)]} {
+    set parasitics "extraction"
+} elseif {[info exists ::env(BUDGET_PARASITICS)]} {
     set parasitics $::env(BUDGET_PARASITICS)
 } else {
     set parasitics placement
@@ -49,7 +53,11 @@ if {[info exists ::env(BUDGET_PARASITICS)]} {
     }
 }
 puts "budgets: parasitics from $parasitics"
-estimate_parasitics -$parasitics
+if {$parasitics eq "extraction"} {
+    read_spef $::env(BUDGET_SPEF)
+} else {
+    estimate_parasitics -$parasitics
+}
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
