@@ -621,3 +621,27 @@ On its routed database, 478 sampled nets (every 40th net of 2 to 40 pins) had 0.
 times their placement-estimated wire capacitance once extracted (median 1.01), so the
 top's ECO keeps the platform's wire RC (``flow/hiz/eco_route.tcl``), unlike the
 partition's.
+
+``signoff run signoff/hiz.toml -j 5`` on trial 9 (``build/signoff/hiz`` of its clone,
+3,090 s for the slowest check, drc) ended ``SIGNOFF FAIL hiz: 27 passed; failed:
+electrical; open: levels``. electrical failed only on its pending row from trial 8:
+``nothing fails under the pending row hiz:electrical: remove the row``, so the ECO's
+slew step cleared the top's slew pin. levels stayed open because no sign-off of the
+partition lay beside it, and lock was not applicable in a clone outside the project's
+folder.
+
+.. code-block:: text
+
+   slack   passes: setup +35.1 ps at func SS, hold +4.4 ps at FF
+   clocks  passes: clock slew 54.1 ps, port skew 42.0 ps, latency 509.8 ps at SS
+   power   144.7 mW on the workload at TT, with each partition at run P's 16.489 mW
+   ir      drop 1.23% (8.62 mV)
+   drc     0 violations on the 343 windows that the deck ran
+
+``make budgets`` with ``BUDGET_ODB=build/hiz/6_final.odb`` and
+``BUDGET_SPEF=build/hiz/6_final.spef`` measured the top's side of the partition
+boundary on trial 9's extraction. Every group is within its budget except ``rst_n``,
+which arrives 387.3 ps after the partition's mean clock against its 360 ps budget
+(``u_partition_7``, top slack +80.3 ps), and the verdict outputs, whose hold at the top
+needs 22.4 ps after the mean against the partition's 0 ps minimum (top hold slack
++90.9 ps at that pin).
