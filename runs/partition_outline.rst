@@ -610,7 +610,13 @@ partition's ``signoff run --record`` (``build/signoff/hiz_partition``, 5 jobs, 9
 for the slowest check, mutants). It ended ``SIGNOFF FAIL hiz_partition: 26 passed;
 failed: electrical``, and electrical failed only because nothing failed under its
 pending row from run P: ``nothing fails under the pending row
-hiz_partition:electrical: remove the row``. The row was removed.
+hiz_partition:electrical: remove the row``. The row was removed, and ``make -k -j2
+signoff`` was started again with the same settings at commit ``ef73c0d``. Its partition
+run (918 s for mutants again) ended ``SIGNOFF PASS hiz_partition: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record`` and wrote the
+figures below to ``runs/signoff.csv``. lock is not applicable in a clone outside the
+project's folder; ``signoff run signoff/hiz_partition.toml --only lock`` in the
+project's folder passed (2 of 2).
 
 .. code-block:: text
 
