@@ -53,9 +53,11 @@ Results go to ``build/hiz_partition``. Each stage writes its log beside its data
 (``3_place.log``), its run time and peak memory (``3_place.time``), and its reports
 under ``reports/``.
 
-``THREADS`` sets the thread count of every OpenROAD run and defaults to 7, so that two
-runs fill the machine side by side. Detailed routing gives the same result only at the
-same thread count. ``BUILD`` moves the build folder and
+``THREADS`` sets the thread count of every OpenROAD run and defaults to 8, the count at
+which partition run S and the top's trial 10 were built. Detailed routing gives the same
+result only at the same thread count: a clean checkout of commit ``e7ecbb2`` on a new,
+slower machine, at 8 threads, repeated run S's detailed route pass for pass (23,104 to
+0 violations in eight passes) in 4,142 s against 1,819 s. ``BUILD`` moves the build folder and
 ``hiz_partition_RTL`` replaces the RTL list, so a trial netlist can be run without
 touching the real results.
 

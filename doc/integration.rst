@@ -18,7 +18,7 @@ receive. The pin order, the supplies and the rules stay as given here.
 Outline and pins
 ----------------
 
-In the previous layout the unit is 596.16 x 298.08 um. Every signal pin is an M7
+The unit is 589.248 x 289.44 um. Every signal pin is an M7
 rectangle, 0.032 um wide and 0.256 um deep, at the die edge. The abstract obstructs M1
 to M9 over the whole outline, so you route nothing across the unit and connect only at
 its pins.
@@ -31,19 +31,19 @@ abstract that ``make handoff-top-trial`` wrote from it.
 ==================  =====  ===================  ==========================================
 South pins          Count  x (um), first, last  Use
 ==================  =====  ===================  ==========================================
-``depth0_valid``    1      23.184               depth return, channel 0
-``depth0_data``     66     24.016, 78.096
-``depth0_credit``   1      78.928
-``depth1_valid``    1      79.760               depth return, channel 1
-``depth1_data``     66     80.592, 134.672
-``depth1_credit``   1      135.504
-``raster_valid``    1      136.336              raster input
-``raster_data``     256    137.168, 349.328
-``raster_ready``    1      350.160
-``pixel_valid``     1      350.992              pixel output
-``pixel_data``      264    351.824, 570.640
-``pixel_ready``     1      571.472
-``alarm_droop``     1      572.304              registered droop alarm
+``depth0_valid``    1      19.280               depth return, channel 0
+``depth0_data``     66     20.112, 74.192
+``depth0_credit``   1      75.024
+``depth1_valid``    1      75.856               depth return, channel 1
+``depth1_data``     66     76.688, 130.768
+``depth1_credit``   1      131.600
+``raster_valid``    1      132.432              raster input
+``raster_data``     256    133.264, 345.424
+``raster_ready``    1      346.256
+``pixel_valid``     1      347.088              pixel output
+``pixel_data``      264    347.920, 566.736
+``pixel_ready``     1      567.568
+``alarm_droop``     1      568.400              registered droop alarm
 ==================  =====  ===================  ==========================================
 
 The clock, the reset and the scan ports enter at the north edge, which carries no wide
@@ -54,11 +54,11 @@ above partition column ``c``, 1.28 um apart.
 =================================================================  ==================
 North pins, west to east                                           x (um)
 =================================================================  ==================
-``scan_in[0]``, ``scan_out[0]``, ``scan_in[4]``, ``scan_out[4]``   74.832 to 78.672
-``scan_in[1]``, ``scan_out[1]``, ``scan_in[5]``, ``scan_out[5]``   223.440 to 227.280
-``rst_n``, ``clk``, ``scan_en``                                    296.464 to 299.024
-``scan_in[2]``, ``scan_out[2]``, ``scan_in[6]``, ``scan_out[6]``   372.048 to 375.888
-``scan_in[3]``, ``scan_out[3]``, ``scan_in[7]``, ``scan_out[7]``   520.656 to 524.496
+``scan_in[0]``, ``scan_out[0]``, ``scan_in[4]``, ``scan_out[4]``   73.552 to 77.392
+``scan_in[1]``, ``scan_out[1]``, ``scan_in[5]``, ``scan_out[5]``   220.432 to 224.272
+``rst_n``, ``clk``, ``scan_en``                                    292.560 to 295.120
+``scan_in[2]``, ``scan_out[2]``, ``scan_in[6]``, ``scan_out[6]``   367.312 to 371.152
+``scan_in[3]``, ``scan_out[3]``, ``scan_in[7]``, ``scan_out[7]``   514.192 to 518.032
 =================================================================  ==================
 
 Supplies
@@ -76,13 +76,13 @@ of its net's M9 straps under the pad, up to three straps of 1.6 um for each bump
 the abstract gives them.
 
 =============  ======  =====================================  =========================
-Net            Use     Bumps in the previous layout           Drop budget
+Net            Use     Bumps           Drop budget
 =============  ======  =====================================  =========================
 ``VDD``        power   84                                     3%, of which the
                                                               partition takes 1% and
                                                               the top 2%
 ``VSS``        ground  86
-``VDD_SNS``    power   1, centred at (296.952, 149.04) um     2%, the top's alone
+``VDD_SNS``    power   1, centred at (293.064, 144.72) um     2%, the top's alone
 =============  ======  =====================================  =========================
 
 The grid inside the unit (``flow/hiz/pdn.tcl``) is listed here so that you can judge
@@ -250,8 +250,8 @@ Sensor
 ------
 
 The sensor is a 24 x 36 um black box in the central band, under the channel between
-partition columns 1 and 2. In the previous layout its lower left corner is at
-(285.552, 131.04) um. A keep-out of 4 um surrounds it, in which no cell is placed and
+partition columns 1 and 2. Its lower left corner is at (281.664,
+126.72) um. A keep-out of 4 um surrounds it, in which no cell is placed and
 M1 to M3 are obstructed. The unit's signals cross it on M4 and above. In the GDS the
 sensor is an empty cell named ``droop_sensor``. Replace it with the sensor's layout,
 which must match ``views/droop_sensor.lef``: signal pins on M4 at its east edge and

@@ -1,8 +1,9 @@
 # Flow rules
 
 # Detailed routing gives the same result only at the same thread count, so
-# the count is pinned; two runs of 7 fill the machine side by side.
-THREADS ?= 7
+# the count is pinned. Partition run S and the top's trial 10 were built at 8,
+# so the default rebuilds them.
+THREADS ?= 8
 BUILD ?= build
 YOSYS ?= yosys
 PYTHON_EXE ?= python3

@@ -625,3 +625,19 @@ project's folder passed (2 of 2).
    power   16.552 mW on the workload at TT (SRAMs 11.436 mW, from their Liberty)
    ir      drop 0.56% (3.94 mV)
    drc     0 violations
+
+Run S rebuilt from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine that held run S was replaced and its build folders were lost. On the new
+machine (2.0 GHz cores), ``make -k -j2 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record
+signoff`` at commit ``e7ecbb2`` with an empty build folder rebuilt the partition from
+synthesis and repeated run S figure for figure: placement -2.1 ps, clock tree +2.3 ps and
+hold -7.7 ps, global route +21.1 ps after repair, 544,432 um of wire, detailed route
+23,104, 8,437, 8,449, 729, 53, 1, 1, 0 violations (4,142 s against 1,819 s), and the
+final func SS +5.7 ps, hold +30.4 ps; FF +152.1 ps, hold +10.0 ps; shift SS +1,496.5 ps,
+FF +1,964.7 ps. Its ``signoff run --record`` (``build/signoff/hiz_partition``, 5 jobs,
+2,009 s for the slowest check, mutants) ended ``SIGNOFF PASS hiz_partition: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record``, with lock passing in
+the project's folder, and wrote ``runs/signoff.csv``: setup +5.698 ps, hold +9.962 ps,
+power 16.552 mW, 468,568 um of wire, 5,411.5 um2 of cells, 40,878 cells at synthesis.

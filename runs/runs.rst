@@ -432,3 +432,25 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after nine passes, and after the ECO round
      - 
      - ``top_ports.rst``
+   * - top trial 10, the committed flow with run S's views
+     - ``ef73c0d``
+     - top
+     - final (sign-off cut off with the machine)
+     - +31.9 (extracted)
+     - 0
+     - 6.3 (func, FF)
+     - 0
+     - 0 after seven passes, and after the ECO round
+     - 
+     - ``top_ports.rst``
+   * - partition S rebuilt from a clean checkout, new machine
+     - ``e7ecbb2``
+     - partition
+     - final, views, ``signoff run --record`` (SIGNOFF PASS)
+     - +5.7 (extracted)
+     - 0
+     - 10.0 (FF)
+     - 0
+     - 0 after eight passes, and after each ECO round
+     - 5,411.5
+     - ``partition_outline.rst``

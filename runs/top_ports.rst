@@ -645,3 +645,48 @@ which arrives 387.3 ps after the partition's mean clock against its 360 ps budge
 (``u_partition_7``, top slack +80.3 ps), and the verdict outputs, whose hold at the top
 needs 22.4 ps after the mean against the partition's 0 ps minimum (top hold slack
 +90.9 ps at that pin).
+
+Trial 10: the committed flow on run S's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial 10 is the top of ``make -k -j2 signoff THREADS=8 SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record`` at commit ``ef73c0d``, in the same clone and the same make run
+as the sign-off of partition run S, so the top was built from synthesis on run S's views
+and GDS. The flow is that of trial 9 with the top's ECO comment of commit ``c5fb3f4``.
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+synthesis        11 s
+placement        +12.4 ps
+clock tree       +7.8 ps setup, +3.0 ps hold
+global route     -15.8 ps and hold -20.8 ps before repair, -8.7 ps and hold
+                 -4.4 ps after (872 hold buffers); no overflow, 396,925 um of
+                 wire (487 s)
+detailed route   9,003 to 0 in seven passes (2,058 s)
+ECO round 1      extracted +24.9 ps, hold -18.6 ps, 3 slew misses; 6 drivers
+                 sized and 2 repeaters, hold repaired; 331 nets changed, all
+                 19,881 signal nets routed again from their guides, 9,166 to 0
+                 in seven passes (2,245 s)
+ECO rounds 2, 3  extracted +29.7 ps, hold +3.2 ps, no slew miss: passed on
+===============  ===============================================================
+
+========  ==========  =========  ===========  ==========
+Mode      Corner      WNS (ps)   TNS (ps)     Hold (ps)
+========  ==========  =========  ===========  ==========
+func      SS          +31.9      0            +7.8
+func      FF          +173.4     0            +6.3
+shift     SS          +905.3     0            +14.9
+shift     FF          +949.9     0            +6.4
+========  ==========  =========  ===========  ==========
+
+The worst path at SS starts at ``rst_n`` and ends at the reset synchronizer's second
+stage (``u_reset.u_sync.u_stage2``). ``make budgets`` ran on the routed database, but
+from the clone's older script (commit ``ef73c0d``), whose port groups predate the
+partition SDC's and which timed the global route's parasitics; on that reading
+``rst_n`` needed 394.4 ps against its 360 ps budget, and the verdict outputs 31.0 ps of
+hold after the mean against 0 ps. Those figures are not the committed script's.
+
+The top's ``signoff run --record`` was running when the machine was shut down, and the
+clone's build folder was lost with the machine, so trial 10 has no sign-off result and
+its databases are gone. The clean-checkout rebuild below repeats it.

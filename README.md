@@ -8,13 +8,16 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** Both levels now meet setup and hold after extraction, and
-flat timing of the whole design passes at SS and FF in both modes. The partition (run
-P: func SS +7.8 ps, hold +9.1 ps at FF) passes every sign-off check but one: a single pin
-is over the slew limit by 4.6 ps (SIGNOFF OPEN). The top (trial 8, with run P's views and
-GDS) meets setup by 20.2 ps and hold by 0.1 ps and routes its south-edge ports over the
-partitions on M7; its `signoff run` passes 26 checks and is open on one slew pin and on the partition's open run (SIGNOFF OPEN). Every open check is listed in `signoff/pending` with its
-figure and run. The RTL is frozen (design plan, RTL freeze).
+**Status: partition signed off; top not signed off.** A clean checkout of commit
+`e7ecbb2`, built from an empty build folder with `make -k -j2 THREADS=8 SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record signoff`, repeated partition run S figure for figure and its
+`signoff run` ended `SIGNOFF PASS hiz_partition: 28 passed` (setup +5.7 ps at func SS,
+hold +10.0 ps at FF, 16.552 mW, `runs/partition_outline.rst`). The top of the same run
+repeated trial 10's detailed route (9,003 to 0 violations in seven passes) and was in
+its ECO stage when this commit was made; trial 10 itself met timing (func SS +31.9 ps,
+FF hold +6.3 ps, `runs/top_ports.rst`) but its sign-off was cut off when its machine was
+shut down. So the top has no sign-off result at this commit, and the target table below
+still gives trial 8's top figures. The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -50,7 +53,7 @@ rebuild run P (it gives run Q, -157.1 ps).
 | Slew | 320 ps | one pin over at each level: partition 324.6 ps, top 346.1 ps, both at SS | same |
 | Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.49 mW, drop 0.56%; top 144.7 mW, drop 1.24%; shared VDD drop 1.14% of 3%, VDD_SNS 0.11% (`make ir-share` passes) | same |
 | DRC, LVS | clean | partition passes; top passes (0 violations, partition GDS merged) | same |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (electrical); top OPEN (26 passed; electrical, levels) | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed); top not run on a final database at this commit | clean-checkout run of `e7ecbb2` |
 
 ## Building and testing
 
@@ -67,7 +70,9 @@ minutes. With the defaults (8 threads and 6 sign-off jobs) on an idle machine it
 folder gave 11 passed, 0 failed in about 11 minutes, and a clean clone of commit
 326a648 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3`, beside two routing
 runs, gave 11 passed, 0 failed in 15.5 minutes. A clean clone of commit 68b8b36 with an
-empty home folder and the defaults gave 11 passed, 0 failed in 11.0 minutes.
+empty home folder and the defaults gave 11 passed, 0 failed in 11.0 minutes. A clean clone of
+commit e7ecbb2 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside an
+8-thread routing run on a slower machine, gave 11 passed, 0 failed in 26.4 minutes.
 
 | Command | Result |
 |---|---|
@@ -109,15 +114,14 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Slew at one pin of each level (partition `place3635/A` 324.6 ps, top `hold7266/A`
-  346.1 ps, both at SS). The ECO's slew step on the extracted parasitics (commit
-  bbf8988) found none on run P's last database before its third round, which edited
-  that net; at the top the step was not run (trial 8's ECO predates it).
-- Reproducibility: the flow at this commit gives the partition of run Q (-157.1 ps,
-  both ECO rounds with the placement estimate; one stopped at GRT-0703), not run P, and
-  the top's global route onward was run at commit e5a4587. A clean `make signoff` was
-  not run, so the release (tag `v1.0`) was not cut.
-- Partition budgets were re-derived from trial 8's global route (floorplan chapter,
-  Port budgets) and runs O and P were built with them; the top's side was not measured
-  again on the routed top. Flat timing passes across every boundary.
-- Hand-off views (`make handoff`) were not rebuilt from these databases.
+- The top's sign-off: trial 10's sign-off was cut off with its machine, and the
+  clean-checkout rebuild of commit `e7ecbb2` had reached the top's ECO stage at this
+  commit. `make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` resumes from
+  the last stage whose inputs are unchanged. Until it ends, the top's figures in the
+  table are trial 8's, and the own checks (flat timing, sensor timing, IR share, scan
+  and reset simulation) have not run on these databases.
+- The top's side of the port budgets on a routed top, with the committed
+  `make budgets`, was last measured on trial 9 (`rst_n` 387.3 ps against 360 ps; verdict
+  output hold 22.4 ps against 0 ps); flat timing then passed across every boundary.
+- Hand-off views (`make handoff`) and the `v1.0` tag wait for the top's sign-off.
+- Every timing view rests on the typical-only SRAM Liberty, so its figures are estimates.
