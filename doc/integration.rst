@@ -25,8 +25,9 @@ its pins.
 
 The wide interfaces enter at the south edge in the order of the raster spine, west to
 east, each bus with its bits ascending. The 661 south pins stand at one pitch of 0.832
-um. The positions below are the pin centres of the previous layout, read from the
-abstract that ``make handoff-top-trial`` wrote from it.
+um. The positions below are the pin centres in the top's floorplan database at commit
+``e7ecbb2`` (``2_floorplan.odb`` of a CI run), where the pins are fixed; no abstract of
+that layout was written yet.
 
 ==================  =====  ===================  ==========================================
 South pins          Count  x (um), first, last  Use
