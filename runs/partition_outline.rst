@@ -641,3 +641,19 @@ FF +1,964.7 ps. Its ``signoff run --record`` (``build/signoff/hiz_partition``, 5
 not applicable: frozen, antenna, rebuilt, levels, faults, record``, with lock passing in
 the project's folder, and wrote ``runs/signoff.csv``: setup +5.698 ps, hold +9.962 ps,
 power 16.552 mW, 468,568 um of wire, 5,411.5 um2 of cells, 40,878 cells at synthesis.
+
+The release run: run S a third time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced again and the build folder was lost. On the next one, ``make
+-k -j2 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`` at commit ``7cc653b``
+(whose flow files equal those of ``e7ecbb2``) with an empty build folder rebuilt the
+partition from synthesis and repeated run S once more: placement -2.1 ps (221 s), clock
+tree +2.3 ps and hold -7.7 ps (146 s), global route +21.1 ps and hold +9.5 ps after
+repair (570 s), detailed route 23,104, 8,437, 8,449, 729, 53, 1, 1, 0 violations
+(1,961 s), ECO round 1 10,575 to 0 in eight passes (1,386 s), round 2 435 to 0 in seven
+(848 s), and the final func SS +5.7 ps, hold +30.4 ps; FF +152.1 ps, hold +10.0 ps; shift
+SS +1,496.5 ps, FF +1,964.7 ps. Its ``signoff run --record`` (5 jobs, 1,049 s for the
+slowest check, mutants) ended ``SIGNOFF PASS hiz_partition: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, and ``--record`` left the
+partition's rows of ``runs/signoff.csv`` unchanged, byte for byte.

@@ -454,3 +454,14 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after eight passes, and after each ECO round
      - 5,411.5
      - ``partition_outline.rst``
+   * - partition S, the release run from a clean checkout
+     - ``7cc653b``
+     - partition
+     - final, views, ``signoff run --record`` (SIGNOFF PASS)
+     - +5.7 (extracted)
+     - 0
+     - 10.0 (FF)
+     - 0
+     - 0 after eight passes, and after each ECO round
+     - 5,411.5
+     - ``partition_outline.rst``
