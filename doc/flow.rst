@@ -296,6 +296,15 @@ rounds) gives the slacks before and after the repair and what the round did. A r
 a database that meets setup, hold and slew passes it on unchanged, so a third round
 after a second that closed costs only its extraction and timing.
 
+At the top, ``flow/hiz/clock_eco.tcl`` then edits the third round's database in place:
+it swaps the six buffers of the output queue's two slot branches below their clock
+gates from LVT to RVT cells of the same drive, which have the same outline and pins, so
+that no cell moves and no wire changes. It moves the 527 ``slot_word`` port registers
+about 18 ps later at SS, inside the 50 ps port skew limit (``runs/top_ports.rst``, the
+release run), and writes ``reports/clock_eco.txt``. It stops the flow unless it finds
+exactly those six cells. The script is part of the third round's stamp, and the
+partition has none.
+
 The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
 SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the
 kit's cell layouts and, at the top, the partition's GDS. It writes its own KLayout

@@ -690,3 +690,70 @@ hold after the mean against 0 ps. Those figures are not the committed script's.
 The top's ``signoff run --record`` was running when the machine was shut down, and the
 clone's build folder was lost with the machine, so trial 10 has no sign-off result and
 its databases are gone. The clean-checkout rebuild below repeats it.
+
+The release run: trial 10 rebuilt, and the clock ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the next machine, ``make -k -j2 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record
+signoff`` at commit ``7cc653b`` with an empty build folder built the top from synthesis
+on the views of the same make run's partition (run S, rebuilt; see the partition
+record). It repeated trial 10 stage for stage:
+
+===============  ===============================================================
+Stage            Result
+===============  ===============================================================
+synthesis        14,636 cells (15 s)
+placement        +12.4 ps (129 s)
+clock tree       +7.8 ps setup, +3.0 ps hold (90 s)
+global route     -8.7 ps and hold -4.4 ps after repair (872 hold buffers); no
+                 overflow (577 s)
+detailed route   9,003, 1,977, 1,417, 84, 1, 1, 0 violations (2,187 s)
+ECO round 1      extracted +24.9 ps, hold -18.6 ps, 3 slew misses; 6 drivers
+                 sized and 2 repeaters, hold repaired; 331 nets changed, all
+                 19,881 signal nets routed again from their guides, 9,166 to 0
+                 in seven passes (2,330 s)
+ECO rounds 2, 3  extracted +29.7 ps, hold +3.2 ps, no slew miss: passed on
+===============  ===============================================================
+
+Its ``signoff run --record`` failed on one check, clocks, and the run was stopped
+before drc had ended:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 687 s
+         fail port_skew/func/SS/clk: 0.062079 ns (at most 0.05), u_output_queue.slot_word[447]$_DFF_P_/CLK at 0.4611, mean 0.5232; 3 of 905 port registers over
+         fail port_skew/func/TT/clk: 0.050804 ns (at most 0.05), u_output_queue.slot_word[447]$_DFF_P_/CLK at 0.3422, mean 0.393; 1 of 905 port registers over
+
+Every other check that had ended passed (slack, electrical, lvs, routing, ir, power,
+equiv, mutants and the rest). The mean is over all registers; the port registers are
+those on port paths. A probe timing run on this final database, with the port
+registers found by tracing every input's endpoints and every output's start points
+(903 registers besides the partitions), gave the cause: the 527 ``slot_word`` registers
+of the output queue, which launch ``pixel_data``, were clocked 20 to 62 ps before the
+mean at SS, while the raster port's 255 input registers lay within +29 ps of it. The
+two slot branches (``gen_slot[0]``, ``gen_slot[1]``) are shorter below the trunk than
+most leaves, and the tree stage balances the gated branches on their mean, not on their
+ports. Trial 9 had passed with 42.0 ps on run P's views.
+
+The fix is a scripted clock ECO on the routed database, ``flow/hiz/clock_eco.tcl``,
+run after the third ECO round: the six buffers of the two slot branches below their
+clock gates change from LVT to RVT cells of the same drive, which have the same outline
+and pins, so nothing moves and no wire changes. In the probe, this moved the slot
+registers 18.2 ps later at SS and 5.5 ps at FF, took the worst port register from -62.4
+to -44.2 ps of the mean at SS, and left setup and hold met at both corners. Also
+swapping the four split buffers (``clkbuf_split_*``) that drive slot registers gave
+-34.1 ps but cut FF
+hold to +4.9 ps on a shift path into ``slot_word[202]``, so it was left out. The
+script stops the flow unless it finds exactly these six cells.
+
+``make signoff`` was then run again with the same settings at commit ``02eeed3``. It
+resumed at the third ECO round, whose stamp had changed, and the final stage gave:
+
+========  ==========  =========  ===========  ==========
+Mode      Corner      WNS (ps)   TNS (ps)     Hold (ps)
+========  ==========  =========  ===========  ==========
+func      SS          +28.8      0            +8.9
+func      FF          +175.2     0            +5.8
+shift     SS          +905.3     0            +15.5
+shift     FF          +949.9     0            +6.4
+========  ==========  =========  ===========  ==========
