@@ -200,9 +200,36 @@ in this mode.
 The wider input budgets leave the partition 610 ps for ``update_valid`` and ``rst_n``
 and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
 ``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin.
-Partition runs O and P were built and signed off with these budgets; run N and earlier
-runs had the old ones (``runs/partition_outline.rst``). The top's side was measured at
-global routing only, not again on the routed top.
+Partition runs O, P and S were built and signed off with these budgets; run N and
+earlier runs had the old ones (``runs/partition_outline.rst``).
+
+The same script measured the routed and extracted top of the release run (commit
+``02eeed3``, ``BUDGET_ODB=build/hiz/6_final.odb BUDGET_SPEF=build/hiz/6_final.spef``, run
+S's views, a view insertion of 260.2 ps, the midpoint of 214.8 and 305.6 ps):
+
+==============  =========  ==========  =======  ==========  ==================================
+Group           Direction  Top needs   Budget   Top slack   Worst pin
+                           (ps)        (ps)     (ps)
+==============  =========  ==========  =======  ==========  ==================================
+query           input      202.1       300      +636.1      ``u_partition_1/query_op``
+update_valid    input      338.5       360      +130.9      ``u_partition_4/update_valid``
+update address  input      434.8       460      +415.8      ``u_partition_7/update_zmax[11]``
+and depths
+``rst_n``       input      357.0       360      +86.0       ``u_partition_3/rst_n``
+``scan_in``     input      350.2       380      +472.2      ``u_partition_2/scan_in``
+verdict         output     187.9       500      +646.0      ``u_partition_3/verdict_code[1]``
+update_ready    output     668.1       730      +124.9      ``u_partition_3/update_ready``
+status          output     394.6       500      +419.3      ``u_partition_3/hold``
+``scan_out``    output     760.4       500      +52.4       ``u_partition_3/scan_out``
+==============  =========  ==========  =======  ==========  ==================================
+
+Every setup figure is within its budget except ``scan_out``, which counts to the lockup
+latch's opening edge (281.5 ps to its closing edge, with no time borrowed). The earliest
+input arrival is 20.2 ps (``query_we`` of partition 6) against the 20 ps minimum, and
+the verdict outputs need the partition's data held 22.1 ps after the mean
+(``verdict_code[1]`` of partition 2) against the 0 ps minimum, with +75.8 ps of the
+top's own hold slack there; flat timing of the release run passes across every
+boundary. The budgets were not changed to these figures.
 
 Top level
 ---------
