@@ -549,3 +549,53 @@ check or simulation was run for the review.
      - minor
      - Restore them. Taken in ``0e3e0ad``.
      - the stage completing
+
+Clock ECO of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock ECO of commit ``02eeed3`` (``flow/hiz/clock_eco.tcl``) was reviewed after it
+had been built and while the top's sign-off was running, so this review did not come
+before the build. The reviewer had no part in the change and was given the requirements,
+the architecture, the script, its stage in ``flow/flow.mk``, the flow chapter's
+paragraph, the release run's record and the final reports. The reviewer compared the
+LEF macros of ``BUFx12_ASAP7_75t_L`` and ``_R`` and read the sign-off reports that
+existed at the time. No flow stage or check was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Port skew after the ECO was measured only by a probe at SS and FF; TT, which
+       had failed at 50.8 ps, was not, and the flow chapter stated the result as a
+       fact.
+     - major
+     - Wait for sign-off's clocks check at SS, TT and FF, and word the flow chapter
+       as the probe's result. Taken: clocks passed 10 of 10 on the ECO database, and
+       the chapter was reworded.
+     - sign-off clocks
+   * - E2
+     - The ECO moved other port paths by a few ps: the worst SS setup path is now
+       ``pixel_ready`` to ``send_copy[7]`` (+28.8 ps against trial 10's +31.9 ps),
+       because the reference register that the budgets count from moved.
+     - minor
+     - Record it in the run record. Taken.
+     - sign-off slack
+   * - E3
+     - The script checks names, cells and outlines, but no timing: a tree rebuilt with
+       the same names would be swapped whatever its skew.
+     - minor
+     - Write the slot registers' offsets from the mean into ``clock_eco.txt``. Not
+       taken in this release, because it changes the third ECO round's stamp.
+     - open
+   * - E4
+     - The database was made by resuming at the third ECO round, not from a clean
+       checkout of ``02eeed3``.
+     - minor
+     - Keep that wording in the records. Taken.
+     - run record

@@ -299,9 +299,10 @@ after a second that closed costs only its extraction and timing.
 At the top, ``flow/hiz/clock_eco.tcl`` then edits the third round's database in place:
 it swaps the six buffers of the output queue's two slot branches below their clock
 gates from LVT to RVT cells of the same drive, which have the same outline and pins, so
-that no cell moves and no wire changes. It moves the 527 ``slot_word`` port registers
-about 18 ps later at SS, inside the 50 ps port skew limit (``runs/top_ports.rst``, the
-release run), and writes ``reports/clock_eco.txt``. It stops the flow unless it finds
+that no cell moves and no wire changes. In a probe on the release run's database it
+moved the 527 ``slot_word`` port registers about 18 ps later at SS and 5.5 ps at FF, and
+sign-off's clocks check then passed at every corner (``runs/top_ports.rst``, the release
+run). It writes ``reports/clock_eco.txt``. It stops the flow unless it finds
 exactly those six cells. The script is part of the third round's stamp, and the
 partition has none.
 

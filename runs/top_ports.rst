@@ -757,3 +757,10 @@ func      FF          +175.2     0            +5.8
 shift     SS          +905.3     0            +15.5
 shift     FF          +949.9     0            +6.4
 ========  ==========  =========  ===========  ==========
+
+The ECO moved other port paths by a few ps as well, since the register that the port
+budgets count from changed: the worst path at SS is now ``pixel_ready`` to
+``u_output_queue.send_copy[7]`` (+28.8 ps, against +31.9 ps on ``rst_n`` before), and
+the worst FF hold path ``raster_data[3]`` to ``input_word[3]`` (+5.8 ps). Neither passes
+a swapped cell. The final reports of the release run from before the ECO were
+overwritten, so the comparison is with trial 10's.
