@@ -40,6 +40,11 @@ signoff-top: top-final signoff-partition
 
 own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing sensor-timing ir-share
 
+# The sensor check reads the flat runs' results, so under make -j it waits for them
+ifneq ($(filter flat-timing own-checks,$(MAKECMDGOALS)),)
+sensor-timing: flat-timing
+endif
+
 # Layout pictures of the placed levels, committed under runs/
 .PHONY: pictures
 pictures: runs/hiz_partition_place.png runs/hiz_place.png runs/hiz_partition_route.png runs/hiz_grt.png runs/hiz_route.png

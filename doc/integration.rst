@@ -8,11 +8,9 @@ guide gives what you need to place the unit in the raster engine. The port behav
 is specified in the interface specification, and the floorplan chapter derives the pin
 positions and the power grid.
 
-The clock, timing, power and IR figures below come from the top's latest layout,
-trial 8, routed and extracted, with the views and GDS of partition run P; figures from
-earlier runs name their run. Both levels meet setup and hold and flat timing passes,
-but neither level is signed off (one slew pin each), and no hand-off folder was built
-from these databases, so every figure here must be refreshed from the hand-off that you
+The clock, timing, power and IR figures below come from the release run: the top at
+commit ``02eeed3``, routed and extracted, with the views and GDS of partition run S
+(commit ``7cc653b``). Both levels are signed off (``SIGNOFF PASS`` from ``signoff run`` at each level), and every figure here was read from that run's reports. Refresh every figure from the hand-off folder that you
 receive. The pin order, the supplies and the rules stay as given here.
 
 Outline and pins
@@ -105,23 +103,23 @@ Over the sensor, ``VDD_SNS`` and ``VSS`` alternate in a stack of their own from 
 sensor's M5 pins up to M9, and the core grid stops at the sensor's keep-out on M6 to
 M9.
 
-The drop budgets and the figures measured so far follow. The measured figures are
-estimates, because the power rests on the SRAMs' Liberty power and, at the top, on the
-partition's own power run.
+The drop budgets and the release run's figures follow. They are estimates, because
+the power rests on the SRAMs' Liberty power and, at the top, on the partition's own
+power run.
 
 ===========  ======  =========================  =========================================
 Net          Budget  Measured                   Run
 ===========  ======  =========================  =========================================
-``VDD``      1%      0.543% in the partition    sign-off of partition run P
-``VSS``      1%      0.564% in the partition    same
-``VDD``      2%      0.598% at the top          sign-off of top trial 8
-``VSS``      2%      1.236% at the top          same, worst at the sensor
+``VDD``      1%      0.540% in the partition    sign-off of partition run S
+``VSS``      1%      0.563% in the partition    same
+``VDD``      2%      0.601% at the top          sign-off of the top, commit ``02eeed3``
+``VSS``      2%      1.240% at the top          same, worst at the sensor
 ``VDD_SNS``  2%      0.111%                     same
 ===========  ======  =========================  =========================================
 
-The two runs' VDD drops add up to 1.141% of the 3% budget (``make ir-share`` on the
-sign-off reports of run P and trial 8, which also checks that the top loads each
-partition with run P's 16.489 mW).
+The two levels' VDD drops add up to 1.141% of the 3% budget (``make ir-share`` on the
+two sign-off reports, which also checks that the top loads each partition with run S's
+16.552 mW). The top draws 145.2 mW on the workload at TT.
 
 Clock
 -----
@@ -132,28 +130,30 @@ ps of hold uncertainty for your jitter and skew. Every port budget counts from t
 mean clock arrival at the unit's registers. Balance your tree so that the registers
 that drive and capture the unit's ports are clocked at that mean arrival.
 
-The insertion delay is as follows, in ps: the mean arrival from trial 8, the other rows
-from trial 7 (whose clock tree trial 8 kept) and partition run L's views. The flow reports the clock at SS
-and FF only (``build/hiz/reports/final_clock_ss.txt`` and ``final_clock_ff.txt``), so TT
-has only sign-off's mean arrival.
+The insertion delay is as follows, in ps, all from the release run (top at commit
+``02eeed3``, partition run S at ``7cc653b``). The flow reports the clock at SS and FF
+only (``build/hiz/reports/final_clock_ss.txt`` and ``final_clock_ff.txt``), so TT has
+only sign-off's mean arrival and the views.
 
 ======================================  =====  =====  =====  =========================
 Figure                                  SS     TT     FF     Source
 ======================================  =====  =====  =====  =========================
-Mean arrival at the registers           508.9  383.4  312.4  sign-off of trial 8
-Partition ``clk`` pin, on the worst     233.1         144.1  ``final_clock_*.txt``
+Mean arrival at the registers           525.3  394.2  320.0  sign-off's reference pin
+Partition ``clk`` pin, on the worst     242.4         150.9  ``final_clock_*.txt``
 skew path
-Setup skew on that path, with           334.2         221.4  ``final_clock_*.txt``
+Setup skew on that path, with           347.8         227.2  ``final_clock_*.txt``
 uncertainty
-Partition's own tree, least             209.6  155.1  124.1  partition views
-Partition's own tree, most              289.3  217.5  179.4  partition views
+Partition's own tree, least             214.8  160.9  129.7  partition views
+Partition's own tree, most              305.6  226.8  181.8  partition views
 ======================================  =====  =====  =====  =========================
 
-The worst skew path at SS is from ``u_reset.partition_rst_n[0]``, clocked at 551.2 ps,
-to ``u_partition_7/clk``. The partition's own tree is the least and most clock tree path
-of its timing views, which start at its ``clk`` pin. Sign-off gives a clock skew of
-301.2 ps over all registers and a port skew of 41.3 ps for trial 8 (``signoff run
-signoff/hiz.toml``), within the 50 ps limit.
+The worst skew path at SS is from ``u_return_crossbar.gen_partition[7].zmin_q[0]``,
+clocked at 574.1 ps, to ``u_partition_7/clk``. The mean arrival is that of the register
+that sign-off picks as the reference, the one nearest the mean. The partition's own
+tree is the least and most clock tree path of its timing views, which start at its
+``clk`` pin. Sign-off gives a clock skew of 330.7 ps over all registers and a port skew of
+48.9 ps at FF (47.96 ps at SS, 48.7 ps at TT), within the 50 ps limit. The worst port
+register is ``u_raster_ingress.word[177]``, late of the mean.
 
 The port budgets are the time that your side of each path may take, counted from the
 mean arrival: the latest arrival of an input after that edge, and the time that an
@@ -229,8 +229,7 @@ Scan
 The unit has eight chains. Chain ``p`` enters at ``scan_in[p]``, runs through the
 3,702 flops of partition ``p``, then through an eighth of the top's flops, and leaves
 at ``scan_out[p]``. The partition's ``scan_in`` pin therefore stays on its port, as in
-the RTL. This is the order that ``flow/hiz/scan.tcl`` now stitches. The previous
-layout still has the earlier order, with the top's share first.
+the RTL. This is the order that ``flow/hiz/scan.tcl`` stitches.
 
 The shift clock period is 5,000 ps (``constraints/hiz_shift.sdc``). Hold ``scan_en``
 high for the whole shift and low in functional mode, where the constraints fix it at 0.
@@ -240,11 +239,11 @@ mode ``scan_en`` keeps a budget of 200 ps, because its buffer tree across the di
 most of the period. The timing views are written in functional mode, where ``scan_en``
 is held, so they carry no arc for it. Time ``scan_en`` from ``sdc/hiz_shift.sdc``.
 
-In the previous layout (``make scan-sim-top``, commit ``909f0ca``) chains 0 to 2 held
-4,254 flops and shifted their pattern unchanged, and chains 3 to 7 held 4,255 flops and
-shifted it inverted. The ASAP7 scan flop has only an inverted output, so a chain's
-polarity follows its stitching. Take both from the flush run of the layout that you
-receive. The scan flops have no asynchronous reset, and the two stages of the reset
+In the release layout (``make scan-sim`` on the final netlists of the release run,
+commit ``02eeed3``) chains 0 to 6 held 4,321 flops and shifted their pattern inverted,
+and chain 7 held 4,322 flops and shifted it unchanged; the partition's own chain holds
+3,702. The ASAP7 scan flop has only an inverted output, so a chain's polarity follows
+its length. Take both from the flush run of the layout that you receive. The scan flops have no asynchronous reset, and the two stages of the reset
 synchronizer are not scanned.
 
 Sensor
@@ -263,8 +262,9 @@ which follows the sensor's ``droop`` output two cycles later and leaves from a r
 The sensor's views in ``views/`` are placeholders: 100 ps of setup and 20 ps of hold
 on ``enable`` and ``threshold``, and a clock-to-output of 220 ps at SS and 40 ps at FF.
 On them the sensor's paths met timing in every mode at SS and FF (``make
-sensor-timing``, commit ``909f0ca``), with a least setup slack of 671.0 ps
-(``droop`` into ``droop_q``) and a least hold slack of 10.0 ps at FF (``threshold[1]``).
+sensor-timing`` on the release run, commit ``02eeed3``), with a least setup slack of
+680.7 ps (``droop`` into ``droop_q``, func SS) and a least hold slack of 11.6 ps at FF
+(``threshold[0]``).
 Check them again on the sensor's real views.
 
 Estimates and open items
@@ -275,23 +275,23 @@ These figures are estimates:
 - Every timing view rests on the typical-only Liberty of ``fakeram_256x64``, which the
   partition reads at every corner.
 - The timing views carry no on-chip variation derate, because ``write_timing_model``
-  leaves the constraints' ``set_timing_derate`` out. In a trial of ``make handoff`` on
-  the previous layout (commit ``c9bb0e7`` with the hand-off scripts not yet committed),
-  the SS view gave 1,164.4 ps from ``clk`` to ``pixel_data[256]`` where flat timing
-  gave 1,236.2 ps. Add your own 5% when you time the unit by its views.
+  leaves the constraints' ``set_timing_derate`` out. In ``make handoff`` on the release
+  run, the partition's SS view gave 410.5 ps from ``clk`` to ``scan_out`` where flat
+  timing gave 481.4 ps. Add your own 5% when you time the unit by its views.
 - The flow extracts one parasitic corner, which every corner reads.
 - Power and IR drop rest on the SRAMs' Liberty power and on the partition's own run.
 - The sensor's views are placeholders.
 
-The unit is not signed off. ``signoff/pending`` lists every open check. These are the
-main ones:
+Both levels are signed off, and ``signoff/pending`` is empty. These items stay open:
 
-- One pin over the 320 ps slew limit at SS at each level: ``place3635/A`` in the
-  partition (324.6 ps) and ``hold7266/A`` at the top (346.1 ps).
-- The partition of run P had a third ECO round run by hand; the committed flow does not
-  yet rebuild it, and no hand-off folder was built from these databases.
-- The top's side of the port budgets was measured at global routing of trial 8, not on
-  the routed top; flat timing passes across every boundary.
+- The top's side of the partition port budgets, measured on the routed top, misses two
+  of them on paper: the verdict outputs need 22.1 ps of hold after the partition's mean
+  clock against a 0 ps minimum, and ``scan_out`` counts 760.4 ps to the lockup latch's
+  opening edge against 500 ps (281.5 ps to its closing edge). Flat timing passes on
+  both. The floorplan chapter gives the whole table.
+- The port skew limit at the top is met by a clock ECO after routing
+  (``flow/hiz/clock_eco.tcl``), which swaps six clock buffers of the output queue to
+  RVT, and not by the clock tree stage.
 
 Hand-off views
 --------------

@@ -465,3 +465,14 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after eight passes, and after each ECO round
      - 5,411.5
      - ``partition_outline.rst``
+   * - top, the release run: trial 10 rebuilt, with the clock ECO
+     - ``02eeed3``
+     - top
+     - final, ``signoff run --record`` (SIGNOFF PASS)
+     - +28.8 (extracted)
+     - 0
+     - 5.8 (func, FF)
+     - 0
+     - 0 after seven passes, and after the ECO round
+     - 
+     - ``top_ports.rst``

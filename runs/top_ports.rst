@@ -764,3 +764,33 @@ budgets count from changed: the worst path at SS is now ``pixel_ready`` to
 the worst FF hold path ``raster_data[3]`` to ``input_word[3]`` (+5.8 ps). Neither passes
 a swapped cell. The final reports of the release run from before the ECO were
 overwritten, so the comparison is with trial 10's.
+
+Its ``signoff run --record`` (``build/signoff/hiz``, 5 jobs, 3,555 s for the slowest
+check, drc) ended ``SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``, with lock and levels passing beside the partition's sign-off
+of the same make run, and wrote the top's rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   slack   passes: setup +28.8 ps at func SS, hold +5.8 ps at FF
+   clocks  port_skew/func/SS 47.96 ps, TT 48.70 ps, FF 48.87 ps (at most 50), worst
+           u_raster_ingress.word[177]; clock slew 51.4 ps at TT; latency 525.3 ps at SS
+   power   145.2 mW on the workload at TT, with each partition at run S's 16.552 mW
+   ir      VDD 0.601%, VSS 1.240% (8.68 mV, at the sensor), VDD_SNS 0.111%
+   drc     258 rules on 343 windows, 0 markers; lvs 7 of 7
+
+After the ECO the early slot registers are no longer the worst. The worst port register
+is now ``u_raster_ingress.word[177]``, 48.0 to 48.9 ps after the mean, so the margin to
+the limit is 1.1 ps at FF. It was 50.1 ps late at SS before the ECO and is one of the
+three registers that sign-off had counted over. The mean moved 2.1 ps later at SS
+with the slot registers.
+
+The own checks then ran on these databases: flat timing passes (func SS setup +5.7 ps,
+hold +15.2 ps; FF +175.6 ps, hold +6.4 ps; boundary paths +39.4 ps setup and +21.3 ps
+hold at worst), the sensor's paths meet timing in every mode (least setup 680.7 ps, least
+hold 11.6 ps), the scan flush passes on every chain (chains 0 to 6 of 4,321 flops,
+chain 7 of 4,322), the reset simulation passes, ``make ir-share`` passes (VDD 0.540% +
+0.601% = 1.141% of 3%), and the final targets check meets 23 targets at the partition
+and 55 at the top. Under ``make signoff``'s own ``-j2`` the sensor check first started
+before flat timing had written its results and failed on their absence. The
+``Makefile`` now orders the two, and the sensor check passed when run after flat timing.

@@ -8,52 +8,65 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: partition signed off; top not signed off.** A clean checkout of commit
-`e7ecbb2`, built from an empty build folder with `make -k -j2 THREADS=8 SIGNOFF_JOBS=5
-SIGNOFF_FLAGS=--record signoff`, repeated partition run S figure for figure and its
-`signoff run` ended `SIGNOFF PASS hiz_partition: 28 passed` (setup +5.7 ps at func SS,
-hold +10.0 ps at FF, 16.552 mW, `runs/partition_outline.rst`). The top of the same run
-repeated trial 10's detailed route (9,003 to 0 violations in seven passes) and was in
-its ECO stage when this commit was made; trial 10 itself met timing (func SS +31.9 ps,
-FF hold +6.3 ps, `runs/top_ports.rst`) but its sign-off was cut off when its machine was
-shut down. So the top has no sign-off result at this commit, and the target table below
-still gives trial 8's top figures. The RTL is frozen (design plan, RTL freeze).
+**Status: both levels signed off (SIGNOFF PASS), release 1.0.** The release run
+built both levels from an empty build folder with `make -k -j2 THREADS=8 SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record signoff` at commit `7cc653b`. The partition repeated run S
+figure for figure and its `signoff run` ended `SIGNOFF PASS hiz_partition: 28 passed`.
+The top repeated trial 10, and its sign-off failed only on port skew (62.1 ps at SS
+against 50 ps), so commit `02eeed3` added a clock ECO on the routed top
+(`flow/hiz/clock_eco.tcl`), and the same `make signoff` resumed from the stamps:
+the clock ECO ran, and the top's `signoff run --record` ended `SIGNOFF PASS hiz: 29
+passed; not applicable: frozen, antenna, rebuilt, faults, record`, with lock and levels
+passing. Every own check then passed on those databases, the sensor check once it was
+run after flat timing (it had raced ahead of it under `-j2`, which the `Makefile` now
+prevents). The records are `runs/partition_outline.rst` and `runs/top_ports.rst` (the
+sections on the release run). The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
-*The top after detailed routing (trial 8): the eight partitions in two rows, the central
-band with the top's cells, and the sensor in the middle of the band. The routed
-partition (run P) is `runs/hiz_partition_route.png`, and the placed pictures are
+*The top of the release run after the clock ECO: the eight partitions in two rows, the
+central band with the top's cells, and the sensor in the middle of the band. The routed
+partition (run S) is `runs/hiz_partition_route.png`, and the placed pictures are
 `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
 
 ## Targets and results
 
-Figures are from this session's runs unless the last column names an earlier one. The
-partition is run P (``runs/partition_outline.rst``): run O of commit 1a7792a (ECO rounds
-at bbf8988) with a third ECO round, run by hand, whose estimate commit b19efdb made part
-of the flow. The top is trial 8 (``runs/top_ports.rst``): trial 7's clock tree, global
-routing on from commit e5a4587, and its final stage with run P's views and GDS. No
-``make signoff`` from a clean checkout was run, and the flow at this commit does not
-rebuild run P (it gives run Q, -157.1 ps).
+Every figure is from the release run: the partition is run S rebuilt at commit
+`7cc653b`, the top is the same make run resumed at commit `02eeed3`, and the own
+checks ran on those final databases. Sign-off figures are from `signoff run --record`
+(`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition +7.8 ps; top +20.2 ps (sign-off's slack check passes at both levels) | run P, trial 8 |
-| Hold, every mode and corner | >= 0 | partition +9.1 ps at FF; top +0.9 ps (func) and +0.1 ps (shift) at FF | same |
-| Flat timing, both levels | WNS >= 0 | passes: func SS setup +7.8 ps, hold +26.6 ps; FF setup +204.3 ps, hold +4.9 ps; boundary paths +38.9 ps setup, +4.9 ps hold at worst | `make flat-timing` on trial 8 with run P |
-| Throughput | 256 pixels tested per cycle | 256 | `signoff run` of the partition, run P (bench) |
+| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition +5.7 ps; top +28.8 ps | sign-offs of the release run |
+| Hold, every mode and corner | >= 0 | partition +10.0 ps at FF; top +5.8 ps at FF (func), +6.4 ps (shift) | same |
+| Flat timing, both levels | WNS >= 0 | passes: func SS setup +5.7 ps, hold +15.2 ps; FF setup +175.6 ps, hold +6.4 ps; boundary paths +39.4 ps setup, +21.3 ps hold at worst | `make flat-timing`, release run |
+| Throughput | 256 pixels tested per cycle | 256 | `signoff run` bench, release run |
 | Query latency | at most 11 cycles | 10 | same |
-| Mutants | 85% and 70% | the mutants check passes at both levels (sign-offs of run P and trial 8) | `runs/function_checks.rst` |
-| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18 | run P |
-| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | trial 8 |
-| Partition size | about 21,000 cells planned | 40,878 at synthesis, 101,930 with fill at the end | run P; breakdown in the design plan |
-| Top own logic | about 16,000 cells planned | 14,636 at synthesis, 19,248 at global route, 112,561 with fill | trial 8 |
-| Detailed routing | no violation | partition 0 after twelve passes; top 0 after five passes, and after each ECO reroute | runs O and trial 8 |
-| Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | both pass at both levels (partition clock slew 55.4 ps, port skew 30.5 ps) | sign-offs of run P and trial 8 |
-| Slew | 320 ps | one pin over at each level: partition 324.6 ps, top 346.1 ps, both at SS | same |
-| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.49 mW, drop 0.56%; top 144.7 mW, drop 1.24%; shared VDD drop 1.14% of 3%, VDD_SNS 0.11% (`make ir-share` passes) | same |
-| DRC, LVS | clean | partition passes; top passes (0 violations, partition GDS merged) | same |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed); top not run on a final database at this commit | clean-checkout run of `e7ecbb2` |
+| Mutants | 85% and 70% | the mutants check passes at both levels | sign-offs of the release run; `runs/function_checks.rst` |
+| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18 | run S |
+| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | release run |
+| Partition size | about 21,000 cells planned | 40,878 at synthesis; breakdown in the design plan | run S |
+| Top own logic | about 16,000 cells planned | 14,636 at synthesis | release run |
+| Detailed routing | no violation | partition 0 after eight passes and after each ECO round; top 0 after seven passes and after the ECO reroute | release run |
+| Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | partition port skew 36.5 ps, clock slew 48.6 ps; top port skew 48.9 ps (at FF, `u_raster_ingress.word[177]`), clock slew 51.4 ps | sign-offs of the release run |
+| Slew | 320 ps | no pin over at either level (electrical passes) | same |
+| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.552 mW, drop 0.56%; top 145.2 mW, drop 1.24% (VSS at the sensor); shared VDD drop 1.141% of 3%, VDD_SNS 0.111% | same; `make ir-share` |
+| DRC, LVS | clean | both pass: 0 DRC markers (top deck of 258 rules on 343 windows, partition GDS merged), LVS clean | same |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed); top PASS (29 passed) | same |
+
+Power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on the
+partition's own power, so they are estimates.
+
+## Release 1.0
+
+Tag `v1.0` marks the commit whose records give the sign-off above. The layouts were made
+at commit `02eeed3` (top) and `7cc653b` (partition), whose flow files the tagged commit
+keeps unchanged, except the `Makefile`'s ordering of the sensor check after flat timing.
+`make handoff HANDOFF_TOP_RUN=02eeed3 HANDOFF_PARTITION_RUN=7cc653b` builds the
+hand-off folder from those final databases (`doc/integration.rst`, Hand-off views).
+Nothing built is committed, so the folder must be rebuilt with `make signoff` from the
+tag, which takes about four hours at 8 threads on a 15-core machine.
 
 ## Building and testing
 
@@ -72,7 +85,9 @@ folder gave 11 passed, 0 failed in about 11 minutes, and a clean clone of commit
 runs, gave 11 passed, 0 failed in 15.5 minutes. A clean clone of commit 68b8b36 with an
 empty home folder and the defaults gave 11 passed, 0 failed in 11.0 minutes. A clean clone of
 commit e7ecbb2 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside an
-8-thread routing run on a slower machine, gave 11 passed, 0 failed in 26.4 minutes.
+8-thread routing run on a slower machine, gave 11 passed, 0 failed in 26.4 minutes. A
+clean clone of commit 6b1713f with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`,
+beside the top's 5-job sign-off, gave 11 passed, 0 failed in 23.1 minutes.
 
 | Command | Result |
 |---|---|
@@ -114,14 +129,18 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- The top's sign-off: trial 10's sign-off was cut off with its machine, and the
-  clean-checkout rebuild of commit `e7ecbb2` had reached the top's ECO stage at this
-  commit. `make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` resumes from
-  the last stage whose inputs are unchanged. Until it ends, the top's figures in the
-  table are trial 8's, and the own checks (flat timing, sensor timing, IR share, scan
-  and reset simulation) have not run on these databases.
-- The top's side of the port budgets on a routed top, with the committed
-  `make budgets`, was last measured on trial 9 (`rst_n` 387.3 ps against 360 ps; verdict
-  output hold 22.4 ps against 0 ps); flat timing then passed across every boundary.
-- Hand-off views (`make handoff`) and the `v1.0` tag wait for the top's sign-off.
-- Every timing view rests on the typical-only SRAM Liberty, so its figures are estimates.
+- The top's side of the partition port budgets, measured on the routed and extracted
+  top of the release run (`make budgets BUDGET_ODB=build/hiz/6_final.odb
+  BUDGET_SPEF=build/hiz/6_final.spef`), is within every budget but two. The verdict
+  outputs need 22.1 ps of hold after the partition's mean clock at the top
+  (`u_partition_2/verdict_code[1]`) against the partition's 0 ps minimum output delay;
+  the top's own hold slack at that pin is +75.8 ps and flat timing passes. `scan_out`
+  is captured by a lockup latch, so its 760.4 ps counts against the latch's opening
+  edge; against the closing edge it is 281.5 ps, inside the 500 ps budget. `rst_n`
+  arrives 357.0 ps after the mean against its 360 ps budget. The partition SDC's
+  budgets were not changed to these measurements.
+- The port skew limit at the top is met by a clock ECO after routing, not by the clock
+  tree stage, which balances the gated branches on their mean and not on their port
+  registers.
+- Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
+  IR drop are estimates.
