@@ -141,6 +141,8 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   budgets were not changed to these measurements.
 - The port skew limit at the top is met by a clock ECO after routing, not by the clock
   tree stage, which balances the gated branches on their mean and not on their port
-  registers.
+  registers. Its margin is 1.1 ps at FF (`u_raster_ingress.word[177]`, 48.9 ps late
+  of the mean), and `flow/hiz/clock_eco.tcl` checks the cells it swaps by name and
+  outline but times nothing itself.
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
