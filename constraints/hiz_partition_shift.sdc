@@ -31,18 +31,28 @@ set outside [at_mean_arrival clk]
 
 # Scan chain
 # scan_en gets a budget although it is held here, so that a session that
-# frees it times the change between shift and capture.
+# frees it times the change between shift and capture. The minimum delays are
+# the functional mode's, since the top's registers change the pins as early
+# in both modes.
 set_input_delay {*}$outside -max 2500 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 2500 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Functional ports
 # The tester holds them between captures. They keep half the shift period,
-# so that every path still has a bound.
-set functional_inputs [get_ports {query_* update_valid update_addr* update_zmin* update_zmax* rst_n}]
-set functional_outputs [get_ports {verdict_* update_ready hold busy}]
-set_input_delay {*}$outside -max 2500 $functional_inputs
-set_input_delay {*}$outside -min 20 $functional_inputs
-set_output_delay {*}$outside -max 2500 $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
+# so that every path still has a bound, and the functional mode's minimum
+# delays.
+set query_inputs [get_ports {query_*}]
+set_input_delay {*}$outside -max 2500 $query_inputs
+set_input_delay {*}$outside -min -20 $query_inputs
+set update_data [get_ports {update_addr* update_zmin* update_zmax*}]
+set_input_delay {*}$outside -max 2500 $update_data
+set_input_delay {*}$outside -min 0 $update_data
+set_input_delay {*}$outside -max 2500 [get_ports {update_valid rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {update_valid rst_n}]
+set verdict_outputs [get_ports {verdict_*}]
+set_output_delay {*}$outside -max 2500 $verdict_outputs
+set_output_delay {*}$outside -min -40 $verdict_outputs
+set_output_delay {*}$outside -max 2500 [get_ports {update_ready hold busy}]
+set_output_delay {*}$outside -min 0 [get_ports {update_ready hold busy}]

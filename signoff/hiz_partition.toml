@@ -53,7 +53,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_addr*"
 modes = ["func"]
-input_ns = [0.02, 0.46]
+input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -61,7 +61,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_zmin*"
 modes = ["func"]
-input_ns = [0.02, 0.46]
+input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -69,7 +69,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_zmax*"
 modes = ["func"]
-input_ns = [0.02, 0.46]
+input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -77,7 +77,7 @@ load_ff = 4
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.02, 0.36]
+input_ns = [0.02, 0.37]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -85,7 +85,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.02, 0.38]
+input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -93,7 +93,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.02, 0.38]
+input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -103,6 +103,22 @@ name = "update_ready"
 modes = ["func"]
 input_ns = [0.02, 0.3]
 output_ns = [0.0, 0.73]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "query_*"
+modes = ["func"]
+input_ns = [-0.02, 0.3]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [-0.04, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
