@@ -31,10 +31,11 @@ set outside [at_mean_arrival clk]
 
 # Scan chain
 # scan_en gets a budget although it is held here, so that a session that
-# frees it times the change between shift and capture. The minimum delays are
-# the functional mode's, since the top's registers change the pins as early
-# in both modes.
-set_input_delay {*}$outside -max 2500 [get_ports {scan_en scan_in}]
+# frees it times the change between shift and capture. The top's own scan_in
+# budget is 2500 ps, and its wire to the partition's pin adds up to 128.3 ps
+# (SS, release 1.0). The minimum delays are the functional mode's, since the
+# top's registers change the pins as early in both modes.
+set_input_delay {*}$outside -max 2650 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 2500 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
