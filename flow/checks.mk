@@ -103,26 +103,38 @@ top-check-lockup-bad: $(BUILD)/hiz/3_place.odb
 		|| { grep "^FAIL" $(BUILD)/hiz/check_damaged_lockup.log; echo "check-bad: the chain check failed for another reason"; exit 1; }
 	@echo "check-bad: the chain check failed the latch on the wrong branch, as it must"
 
-# Measure the top's side of every partition boundary path at SS, on the
-# top's global-route database unless BUDGET_ODB names another (and
-# BUDGET_SPEF its extraction)
+# Measure the top's side of every partition boundary path against the
+# partition's signed budgets, in both modes at SS and FF, on the top's
+# global-route database unless BUDGET_ODB names another (and BUDGET_SPEF its
+# extraction). Any group whose budget does not cover the top fails.
 BUDGET_ODB ?= $(BUILD)/hiz/5_1_grt.odb
-.PHONY: budgets budgets-bad
-budgets:
+BUDGET_RUNS := func_ss func_ff shift_ss shift_ff
+budget_run = FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 BUDGET_ODB=$(BUDGET_ODB) \
+	$(if $(BUDGET_SPEF),BUDGET_SPEF=$(BUDGET_SPEF)) $(1) \
+	$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/boundary_budgets.tcl
+.PHONY: budgets budgets-bad $(addprefix budgets-,$(BUDGET_RUNS))
+budgets: $(addprefix budgets-,$(BUDGET_RUNS))
+$(addprefix budgets-,$(BUDGET_RUNS)): budgets-%:
 	@mkdir -p $(BUILD)/hiz/reports
-	FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 BUDGET_ODB=$(BUDGET_ODB) BUDGET_REPORT=$(BUILD)/hiz/reports/budgets.txt \
-		$(if $(BUDGET_SPEF),BUDGET_SPEF=$(BUDGET_SPEF)) \
-		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/boundary_budgets.tcl > $(BUILD)/hiz/budgets.log 2>&1 \
-		|| { tail -20 $(BUILD)/hiz/budgets.log; exit 1; }
-	@cat $(BUILD)/hiz/reports/budgets.txt
+	@$(call budget_run,BUDGET_MODE=$(word 1,$(subst _, ,$*)) BUDGET_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
+		BUDGET_REPORT=$(BUILD)/hiz/reports/budgets_$*.txt) > $(BUILD)/hiz/budgets_$*.log 2>&1 \
+		|| { cat $(BUILD)/hiz/reports/budgets_$*.txt 2>/dev/null; tail -5 $(BUILD)/hiz/budgets_$*.log; exit 1; }
+	@cat $(BUILD)/hiz/reports/budgets_$*.txt
+	@tail -1 $(BUILD)/hiz/budgets_$*.log
 
-# Name a port group that matches no partition pin. The script must stop.
+# The script must stop on constraints that it cannot read, and fail a budget
+# that does not cover the top
 budgets-bad:
 	@mkdir -p $(BUILD)/hiz/reports
-	@if FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 BUDGET_ODB=$(BUDGET_ODB) BUDGET_REPORT=$(BUILD)/hiz/reports/budgets_bad.txt \
-		BUDGET_GROUPS="{query input {query_opcode*} 300 20}" \
-		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/boundary_budgets.tcl > $(BUILD)/hiz/budgets_bad.log 2>&1; then \
-		echo "check: the budget script passed a group that matches nothing"; exit 1; fi
-	@grep "budgets: group query, pattern query_opcode\* matches no input pin" $(BUILD)/hiz/budgets_bad.log \
+	@if $(call budget_run,BUDGET_SDC=tests/cases/budgets_unreadable.sdc BUDGET_REPORT=$(BUILD)/hiz/reports/budgets_bad.txt) \
+		> $(BUILD)/hiz/budgets_bad.log 2>&1; then \
+		echo "check: the budget script passed constraints that it cannot read"; exit 1; fi
+	@grep "budgets: tests/cases/budgets_unreadable.sdc line .*: cannot read the budget" $(BUILD)/hiz/budgets_bad.log \
 		|| { tail -20 $(BUILD)/hiz/budgets_bad.log; echo "check: the budget script failed for another reason"; exit 1; }
-	@echo "check: the budget script failed on the bad group, as it must"
+	@echo "check: the budget script stopped on the unreadable constraints, as it must"
+	@if $(call budget_run,BUDGET_SDC=tests/cases/budgets_verdict_hold_short.sdc BUDGET_CORNER=SS BUDGET_REPORT=$(BUILD)/hiz/reports/budgets_short.txt) \
+		> $(BUILD)/hiz/budgets_short.log 2>&1; then \
+		echo "check: the budget script passed a budget that does not cover the top"; exit 1; fi
+	@grep "budgets: 1 budgets do not cover the top at SS in func mode: verdict_outputs hold" $(BUILD)/hiz/budgets_short.log \
+		|| { tail -20 $(BUILD)/hiz/budgets_short.log; echo "check: the budget script failed for another reason"; exit 1; }
+	@echo "check: the budget script failed the short verdict hold budget, as it must"

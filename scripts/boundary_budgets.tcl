@@ -8,29 +8,95 @@ if {![file readable $odb_file]} {
 }
 
 # Port groups of the partition, with its own budgets in ps
-# Each entry is {name direction patterns max_delay min_delay}, as in
-# constraints/hiz_partition_func.sdc. BUDGET_GROUPS replaces the list.
-set port_groups {
-    {query        input  {query_valid query_op query_addr* query_tmin* query_tmax* query_we} 300 20}
-    {update_valid input  {update_valid} 360 20}
-    {update_data  input  {update_addr* update_zmin* update_zmax*} 460 20}
-    {rst_n        input  {rst_n} 360 20}
-    {scan         input  {scan_en scan_in} 380 20}
-    {verdict      output {verdict_valid verdict_code*} 500 0}
-    {update_ready output {update_ready} 730 0}
-    {status       output {hold busy} 500 0}
-    {scan_out     output {scan_out} 500 0}
-}
-if {[info exists ::env(BUDGET_GROUPS)]} {
-    set port_groups $::env(BUDGET_GROUPS)
+# The budgets are read from the partition's signed constraints for the mode,
+# constraints/hiz_partition_MODE.sdc unless BUDGET_SDC names another file, so
+# that the check holds the top to the very numbers that the partition is
+# signed off against. A group is one target of set_input_delay or
+# set_output_delay: a [get_ports {...}] or a variable set to one. Each group
+# needs a -max and a -min, and a line that sets a port delay in any other
+# form stops the check.
+set mode [expr {[info exists ::env(BUDGET_MODE)] ? $::env(BUDGET_MODE) : "func"}]
+set corner [expr {[info exists ::env(BUDGET_CORNER)] ? $::env(BUDGET_CORNER) : "SS"}]
+set budget_sdc [expr {[info exists ::env(BUDGET_SDC)] ? $::env(BUDGET_SDC) : "constraints/hiz_partition_$mode.sdc"}]
+
+proc port_patterns {text} {
+    if {[regexp {^\[get_ports \{([^\}]+)\}\]$} $text -> patterns] || [regexp {^\[get_ports ([^\s\[\]\{\}]+)\]$} $text -> patterns]} {
+        return $patterns
+    }
+    return ""
 }
 
-# Load the slow corner in functional mode
-puts "budgets: reading $odb_file"
+proc read_budgets {file} {
+    if {![file readable $file]} {
+        error "budgets: cannot read $file"
+    }
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set variables [dict create]
+    set groups [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {[regexp {^set (\w+) (\[get_ports .*\])$} $line -> variable target]} {
+            set patterns [port_patterns $target]
+            if {$patterns eq ""} {
+                error "budgets: $file line $number: cannot read the ports in '$line'"
+            }
+            dict set variables $variable $patterns
+            continue
+        }
+        if {![regexp {set_(input|output)_delay} $line]} {
+            continue
+        }
+        if {![regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) (.+)$} $line -> direction side value target]} {
+            error "budgets: $file line $number: cannot read the budget in '$line'"
+        }
+        if {[regexp {^\$(\w+)$} $target -> variable]} {
+            if {![dict exists $variables $variable]} {
+                error "budgets: $file line $number: \$$variable is not set to ports above"
+            }
+            set name $variable
+            set patterns [dict get $variables $variable]
+        } else {
+            set patterns [port_patterns $target]
+            if {$patterns eq ""} {
+                error "budgets: $file line $number: cannot read the ports in '$line'"
+            }
+            set name [join $patterns ","]
+        }
+        set key [list $direction $name]
+        if {[dict exists $groups $key $side]} {
+            error "budgets: $file line $number: a second -$side for $name"
+        }
+        dict set groups $key patterns $patterns
+        dict set groups $key $side $value
+    }
+    set port_groups {}
+    dict for {key group} $groups {
+        lassign $key direction name
+        foreach side {max min} {
+            if {![dict exists $group $side]} {
+                error "budgets: $file has no -$side $direction delay for $name"
+            }
+        }
+        lappend port_groups [list $name $direction [dict get $group patterns] [dict get $group max] [dict get $group min]]
+    }
+    if {![llength $port_groups]} {
+        error "budgets: $file sets no port budget"
+    }
+    return $port_groups
+}
+set port_groups [read_budgets $budget_sdc]
+puts "budgets: [llength $port_groups] port groups from $budget_sdc"
+
+# Load one corner in one mode
+puts "budgets: reading $odb_file, $mode mode at $corner"
 read_db $odb_file
-read_corner_libraries SS
+read_corner_libraries $corner
 set ::clock_tree_built 1
-read_mode_constraints func
+read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 
@@ -63,7 +129,7 @@ sta::worst_slack_cmd min
 
 set period [format %.1f [get_property [get_clocks clk] period]]
 
-# Read the partition's insertion delay from its SS view
+# Read the partition's insertion delay from its view at the corner
 # The view gives the earliest and latest register clock arrivals inside the
 # partition as min_clock_tree_path and max_clock_tree_path on clk. Their
 # midpoint stands in for the mean that the partition's budgets count from.
@@ -77,7 +143,7 @@ proc clock_tree_path {liberty type} {
     }
     return $value
 }
-set view [macro_liberty hiz_partition SS]
+set view [macro_liberty hiz_partition $corner]
 set tree_min [clock_tree_path $view min_clock_tree_path]
 set tree_max [clock_tree_path $view max_clock_tree_path]
 set insertion [expr {($tree_min + $tree_max) / 2.0}]
@@ -135,6 +201,20 @@ proc end_label {path_end} {
     return $label
 }
 
+# Take the latch's borrowing limit from its report
+# OpenSTA gives a latch end the opening edge as its required time and keeps
+# the borrowing limit to the report, so the figure against the closing edge
+# is read from there.
+proc latch_borrow {pin transition} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -${transition}_to $pin -format full
+    set text [sta::redirect_string_end]
+    if {![regexp {max time borrow\s+([-0-9.]+)} $text -> limit] || ![regexp {actual time borrow\s+([-0-9.]+)} $text -> actual]} {
+        return ""
+    }
+    return [list $limit $actual]
+}
+
 # Measure one pin, as a dict of figures in ps or an empty dict if untimed
 # A path end lasts only until the next search, so only its figures are kept.
 # An input gets its latest and earliest arrival less the mean. An output
@@ -166,6 +246,23 @@ proc measure_pin {pin direction mean period} {
             } elseif {$delay eq "max"} {
                 set value [expr {$period + $mean - ($arrival + $slack)}]
                 set where [end_label $path_end]
+                # A latch that captures the output is counted against the
+                # edge that closes it, as the partition's constraints state:
+                # data that comes after the opening edge passes through the
+                # open latch, and the top times the borrowed time on the
+                # latch's own output paths
+                if {[$path_end is_latch_check]} {
+                    set end_pin [$path_end pin]
+                    set borrow [latch_borrow $end_pin $transition]
+                    if {![llength $borrow]} {
+                        error "budgets: no borrowing figures for the latch at [get_full_name $end_pin]"
+                    }
+                    lassign $borrow limit actual
+                    set opening $value
+                    set value [expr {$value - $limit + $actual}]
+                    set where "[get_full_name $end_pin] (latch closing edge; [format %.1f $opening] ps to its opening edge)"
+                    set path_end [worst_end $pin $direction $transition $delay]
+                }
             } else {
                 set value [expr {$arrival - $slack - $mean}]
                 set where [end_label $path_end]
@@ -248,23 +345,9 @@ foreach group $port_groups {
     puts "budgets: group $group_name, $timed of $pins_seen pins timed"
 }
 
-# Take the latch's borrowing limit from its report
-# OpenSTA gives a latch end the opening edge as its required time and keeps
-# the borrowing limit to the report, so the figure against the closing edge
-# is read from there.
-proc latch_borrow {pin transition} {
-    sta::redirect_string_begin
-    report_checks -path_delay max -${transition}_to $pin -format full
-    set text [sta::redirect_string_end]
-    if {![regexp {max time borrow\s+([-0-9.]+)} $text -> limit] || ![regexp {actual time borrow\s+([-0-9.]+)} $text -> actual]} {
-        return ""
-    }
-    return [list $limit $actual]
-}
-
 # Write the report
 set channel [open $report_file w]
-puts $channel "Partition port budgets against the top, SS, functional mode"
+puts $channel "Partition port budgets against the top, $corner, $mode mode, from $budget_sdc"
 puts $channel "database $odb_file, parasitics from $parasitics, period $period ps"
 puts $channel [format "insertion delay of the partition view %.1f ps (midpoint of %.1f and %.1f)" $insertion $tree_min $tree_max]
 puts $channel ""
@@ -274,10 +357,11 @@ foreach line $clock_lines {
 }
 puts $channel ""
 
-set summary [format "%-13s %-6s %-5s %9s %7s %7s %8s  %s" group dir side measured budget margin slack "worst pin (transition), from or to"]
+set summary [format "%-16s %-6s %-5s %9s %7s %7s %8s  %s" group dir side measured budget margin slack "worst pin (transition), from or to"]
 set rule [string repeat - [string length $summary]]
 set table [list $summary $rule]
 set latch_notes {}
+set outside {}
 foreach group $port_groups {
     lassign $group group_name direction patterns budget_max budget_min
     foreach delay {max min} {
@@ -296,15 +380,10 @@ foreach group $port_groups {
             set budget [expr {-$budget_min}]
             set margin [expr {-$budget_min - $value}]
         }
-        lappend table [format "%-13s %-6s %-5s %9.1f %7.1f %7.1f %8.1f  %s (%s), %s" $group_name $direction $side \
+        lappend table [format "%-16s %-6s %-5s %9.1f %7.1f %7.1f %8.1f  %s (%s), %s" $group_name $direction $side \
             $value $budget $margin [dict get $figures slack] [dict get $figures pin] [dict get $figures transition] [dict get $figures where]]
-        if {$direction eq "output" && $delay eq "max" && [dict get $figures latch]} {
-            set borrow [latch_borrow [dict get $figures end_pin] [dict get $figures transition]]
-            if {[llength $borrow]} {
-                lassign $borrow limit actual
-                lappend latch_notes [format "%s is captured by a latch: %.1f ps against its opening edge, %.1f ps against its closing edge (borrow limit %.1f, borrowed %.1f)" \
-                    $group_name $value [expr {$value + $actual - $limit}] $limit $actual]
-            }
+        if {$margin < 0} {
+            lappend outside [format "%s %s" $group_name $side]
         }
     }
 }
@@ -317,6 +396,7 @@ puts $channel "Inputs: setup is the latest arrival at the pin less the partition
 puts $channel "Outputs: setup is the period plus the mean less the setup required time at the pin, hold is the hold required time less the mean."
 puts $channel "Budget is the partition's input or output delay (hold of outputs: minus the min output delay), margin is positive when the budget covers the top."
 puts $channel "Slack is the top's own worst slack at that pin, either transition, with the partition view's checks."
+puts $channel "An output that a latch captures is counted against the latch's closing edge, as the partition's constraints state."
 foreach note $latch_notes {
     puts $channel $note
     puts $note
@@ -327,7 +407,7 @@ if {[llength $untimed]} {
 
 # Break the figures down by partition
 puts $channel ""
-puts $channel [format "%-13s %-5s %s" group side [join [lmap partition $partitions {format %14s [get_full_name $partition]}] " "]]
+puts $channel [format "%-16s %-5s %s" group side [join [lmap partition $partitions {format %14s [get_full_name $partition]}] " "]]
 foreach group $port_groups {
     lassign $group group_name direction
     foreach delay {max min} {
@@ -340,8 +420,16 @@ foreach group $port_groups {
                 lappend cells [format %14s -]
             }
         }
-        puts $channel [format "%-13s %-5s %s" $group_name [expr {$delay eq "max" ? "setup" : "hold"}] [join $cells " "]]
+        puts $channel [format "%-16s %-5s %s" $group_name [expr {$delay eq "max" ? "setup" : "hold"}] [join $cells " "]]
     }
+}
+if {[llength $outside]} {
+    puts $channel ""
+    puts $channel "FAIL: [llength $outside] budgets do not cover the top: [join $outside {, }]"
 }
 close $channel
 puts "budgets: wrote $report_file"
+if {[llength $outside]} {
+    error "budgets: [llength $outside] budgets do not cover the top at $corner in $mode mode: [join $outside {, }]"
+}
+puts "budgets: every group within its budget at $corner in $mode mode"
