@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import collections
 import datetime
 import os
 import re
@@ -119,6 +120,110 @@ def clock_insertion(pins):
         if kind.endswith("clock_tree_path") and "cell_rise" in timing:
             found[kind.split("_")[0]] = lookup(timing["cell_rise"], 0.0)
     return found
+
+
+# Supply pins of a Liberty view
+
+PG_TYPES = {"primary_power": "power", "backup_power": "power", "internal_power": "power",
+            "primary_ground": "ground", "backup_ground": "ground", "internal_ground": "ground"}
+
+
+def liberty_tree(path):
+    """The groups of a Liberty file as nested (kind, name, attributes, groups)."""
+    with open(path) as stream:
+        text = stream.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    root = ("file", "", {}, [])
+    stack = [root]
+    token, quoted = [], False
+    for char in text:
+        if char == '"':
+            quoted = not quoted
+        if quoted or char not in "{};":
+            token.append(char)
+            continue
+        statement = "".join(token).strip()
+        token = []
+        if char == "{":
+            match = re.fullmatch(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*\)', statement)
+            if not match:
+                raise ValueError(f"{path}: unparsed group {statement[:60]}")
+            group = (match.group(1), match.group(2).strip(), {}, [])
+            stack[-1][3].append(group)
+            stack.append(group)
+        elif char == "}":
+            if statement:
+                raise ValueError(f"{path}: unparsed statement {statement[:60]}")
+            if len(stack) == 1:
+                raise ValueError(f"{path}: a closing brace with no group open")
+            stack.pop()
+        elif statement:
+            attribute = re.fullmatch(r'(\w+)\s*:\s*"?(.*?)"?', statement, re.S)
+            complex_attribute = re.fullmatch(r"(\w+)\s*\((.*)\)", statement, re.S)
+            if attribute:
+                stack[-1][2][attribute.group(1)] = attribute.group(2).strip()
+            elif complex_attribute:
+                stack[-1][2].setdefault(complex_attribute.group(1), []).append(complex_attribute.group(2).strip())
+            else:
+                raise ValueError(f"{path}: unparsed statement {statement[:60]}")
+    if len(stack) != 1 or "".join(token).strip():
+        raise ValueError(f"{path}: {len(stack) - 1} groups left open at the end")
+    return root
+
+
+def supply_problems(path, supply_names):
+    """Problems with the voltage maps, pg_pins and related supply pins of a view, and a summary."""
+    problems, summary = [], []
+    for library in (group for group in liberty_tree(path)[3] if group[0] == "library"):
+        voltages = {}
+        for entry in library[2].get("voltage_map", []):
+            name, _, value = entry.partition(",")
+            voltages[name.strip()] = value.strip()
+            if not re.fullmatch(r"-?\d+(\.\d*)?", value.strip()):
+                problems.append(f"voltage_map {entry} gives no number of volts")
+        for cell in (group for group in library[3] if group[0] == "cell"):
+            supplies = {}
+            for pg_pin in (group for group in cell[3] if group[0] == "pg_pin"):
+                name, attributes = pg_pin[1], pg_pin[2]
+                kind = PG_TYPES.get(attributes.get("pg_type", ""))
+                if kind is None:
+                    problems.append(f"pg_pin {name} has pg_type {attributes.get('pg_type', 'none')}")
+                if attributes.get("voltage_name") not in voltages:
+                    problems.append(f"pg_pin {name} has voltage_name {attributes.get('voltage_name', 'none')}, which no voltage_map names")
+                supplies[name] = kind
+            if not supplies:
+                problems.append(f"cell {cell[1]} has no pg_pin")
+            related = collections.Counter()
+
+            # Check each signal pin, with what its bus gives it
+            def check_pin(name, attributes):
+                if name in supplies or re.sub(r"\[\d+\]$", "", name) in supply_names:
+                    problems.append(f"pin {name} is a signal pin named as a supply")
+                    return
+                pair = []
+                for key, kind in (("related_power_pin", "power"), ("related_ground_pin", "ground")):
+                    value = attributes.get(key)
+                    if value is None:
+                        problems.append(f"pin {name} has no {key}")
+                    elif supplies.get(value) != kind:
+                        problems.append(f"pin {name} has {key} {value}, which is no {kind} pg_pin of {cell[1]}")
+                    pair.append(value)
+                related["/".join(str(value) for value in pair)] += 1
+
+            for pin in cell[3]:
+                if pin[0] == "pin":
+                    check_pin(pin[1], pin[2])
+                elif pin[0] == "bus":
+                    bits = [group for group in pin[3] if group[0] == "pin"]
+                    for bit in bits:
+                        check_pin(bit[1], {**pin[2], **bit[2]})
+                    if not bits:
+                        check_pin(pin[1], pin[2])
+            pg = " ".join(f"{name} {voltages.get(name, '?')} V" for name in supplies)
+            summary.append(f"{cell[1]} pg_pins {pg}, signal pins " + ", ".join(f"{count} on {pair}" for pair, count in sorted(related.items())))
+    if not summary:
+        problems.append("no cell")
+    return problems, summary
 
 
 # Flat timing reports
@@ -239,7 +344,7 @@ def stamp(path):
 # Commands
 
 def check_views(options):
-    """Read each corner's views in sta alone; any warning or error fails."""
+    """Read each corner's views in sta alone, where any warning or error fails, and check their supply pins."""
     failed = False
     for corner in options.corners:
         files = [path.format(corner=corner) for path in options.liberty]
@@ -264,6 +369,21 @@ def check_views(options):
                 print(f"  {line}")
         else:
             print(f"views {corner}: {' '.join(os.path.basename(path) for path in files)} read with no warning")
+
+        # Check the supply pins of each view
+        for path in files:
+            try:
+                problems, summary = supply_problems(path, options.supply_names)
+            except ValueError as error:
+                problems, summary = [str(error)], []
+            for problem in problems[:10]:
+                print(f"FAIL views {corner} {os.path.basename(path)}: {problem}")
+            if len(problems) > 10:
+                print(f"FAIL views {corner} {os.path.basename(path)}: {len(problems) - 10} more problems")
+            if not problems:
+                for line in summary:
+                    print(f"views {corner} {os.path.basename(path)}: {line}")
+            failed |= bool(problems)
     return 1 if failed else 0
 
 
@@ -385,6 +505,7 @@ def main():
     views.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     views.add_argument("--liberty", nargs="+", required=True, help="files, {corner} standing for ss, tt or ff")
     views.add_argument("--cells", nargs="+", required=True)
+    views.add_argument("--supply-names", nargs="+", default=["VDD", "VSS", "VDD_SNS"], help="names no signal pin may have")
     lef = commands.add_parser("lef")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--netlist", default="")

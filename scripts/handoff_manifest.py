@@ -25,9 +25,12 @@ NOTES = [
     ("netlist/hiz_partition.v", "taps, decaps and fillers left out, as the flow writes it"),
     ("spef/*.spef", "the flow's only extracted corner (rcx_patterns.rules), which every corner reads alike; "
      "sign-off extracts its own SS, TT and FF files under build/signoff, which are not part of this hand-off"),
-    ("sdc/hiz_func.sdc", "the top's constraints as signed off; sources /opt/signoff/sdc.tcl (see Constraints below)"),
-    ("sdc/hiz_shift.sdc", "the top's constraints as signed off; sources /opt/signoff/sdc.tcl (see Constraints below)"),
-    ("sdc/hiz_partition_*.sdc", "the partition's port budgets as they stand; sources /opt/signoff/sdc.tcl too"),
+    ("lib/*.lib", "supplies as pg_pin groups with voltage_map entries, and every signal pin related to the supply of "
+     "the cells on its net in the final netlist (see Supplies below)"),
+    ("lib/hiz_??.lib", "VDD_SNS, the sensor's own supply, is a pg_pin at the sensor's voltage"),
+    ("sdc/hiz_func*.sdc", "the top's signed constraints, stand-alone: needs no file outside it (see Constraints below)"),
+    ("sdc/hiz_shift*.sdc", "the top's signed constraints, stand-alone: needs no file outside it (see Constraints below)"),
+    ("sdc/hiz_partition_*.sdc", "the partition's port budgets as they stand, stand-alone: needs no file outside it"),
     ("lef/hiz.lef", "write_abstract_lef -bloat_occupied_layers, supply pins on M9 under the bumps, no antenna values"),
     ("lef/hiz_partition.lef", "the abstract that the top read, no antenna values"),
     ("sensor/*", "the sensor's views from views/, as they stand"),
@@ -143,7 +146,19 @@ def write(options):
                 entries.append(json.load(stream))
     for entry in entries:
         entry["bytes"] = os.path.getsize(os.path.join(options.dir, entry["file"]))
-    for name in options.expect:
+    expected = list(options.expect)
+    sdc_files = []
+    for path in options.sdc_lists:
+        if not os.path.exists(path):
+            problems.append(f"{path}, the list of stand-alone SDC files, is missing")
+            continue
+        with open(path) as stream:
+            for line in stream:
+                corner, name, pin = line.split()
+                sdc_files.append((name, corner, pin))
+                if name not in expected:
+                    expected.append(name)
+    for name in expected:
         if not any(entry["file"] == name for entry in entries):
             problems.append(f"{name} is missing")
     if problems:
@@ -183,20 +198,27 @@ def write(options):
                 layers = sorted({rect[0] for rect in rects})
                 lines.append(f"{name}: USE {use}, {len(rects)} shapes on {' '.join(layers)}.")
 
-    # What the constraints need outside the project
+    # The register that each stand-alone SDC counts from
     lines += ["", "Constraints", ""]
-    lines.append("sdc/hiz_func.sdc, sdc/hiz_shift.sdc and the partition's SDC source /opt/signoff/sdc.tcl and count every")
-    lines.append("port budget from at_mean_arrival clk, which picks the register clock pin nearest the mean clock")
-    lines.append("arrival as -reference_pin. You need that file in your STA session, or replace {*}$outside with")
-    lines.append("-clock clk -reference_pin on the register below, or with -clock clk and the mean arrival added")
-    lines.append("to each budget (sign-off's clock_arrival figures).")
-    order = {"ss": 0, "tt": 1, "ff": 2}
-    for path in sorted(options.logs, key=lambda path: order.get(path[-6:-4], 3)):
-        with open(path) as stream:
-            for line in stream:
-                if line.startswith("handoff: port budgets"):
-                    text = line.strip()[len("handoff: "):]
-                    lines.append(text[0].upper() + text[1:] + ".")
+    lines.append("The signed constraints count every port budget from the register clock pin nearest the mean clock")
+    lines.append("arrival, which sign-off's at_mean_arrival picks in the timing session. Each file under sdc/ is the")
+    lines.append("signed file with that pick written in as -reference_pin, as it falls on the level's final layout and")
+    lines.append("SPEF, so it needs no file outside it. A level and mode whose pick differs by corner has one file per")
+    lines.append("corner. make handoff-check times every port group with both and they agree within 0.5 ps.")
+    lines.append("In shift mode scan_en is held at 1 while the constraints are read, and OpenSTA clocks no register")
+    lines.append("behind a clock gate whose SE is held at 1, so the pick leaves those registers out. Sign-off clocks")
+    lines.append("them. Where its pick differs, the file's header names that register and how far its clock arrival")
+    lines.append("lies from the pick's.")
+    for name, corner, pin in sdc_files:
+        lines.append(f"{name} at {corner.upper()}: {pin}")
+
+    # The supply of each port group
+    if options.supply_logs:
+        lines += ["", "Supplies", ""]
+        lines.append("Each port's net in the final netlist, with the supplies of its cells from the netlist with supplies.")
+        for path in options.supply_logs:
+            with open(path) as stream:
+                lines += [line.rstrip() for line in stream if line.startswith("supplies ") and ": wrote " not in line]
 
     if options.check:
         lines += ["", "Check", ""]
@@ -222,7 +244,8 @@ def main():
     every = commands.add_parser("write")
     every.add_argument("--dir", required=True)
     every.add_argument("--expect", nargs="*", default=[])
-    every.add_argument("--logs", nargs="*", default=[])
+    every.add_argument("--sdc-lists", nargs="*", default=[])
+    every.add_argument("--supply-logs", nargs="*", default=[])
     every.add_argument("--check", default="")
     options = parser.parse_args()
     if options.command == "record":
