@@ -38,7 +38,12 @@ signoff-partition: partition-final partition-views
 signoff-top: top-final signoff-partition
 	signoff run signoff/hiz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hiz
 
-own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing sensor-timing ir-share
+own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing sensor-timing ir-share vt-share budgets-final
+
+# Partition budgets against the routed and extracted top
+.PHONY: budgets-final
+budgets-final:
+	$(MAKE) budgets BUDGET_ODB=$(BUILD)/hiz/6_final.odb BUDGET_SPEF=$(BUILD)/hiz/6_final.spef
 
 # The sensor check reads the flat runs' results, so under make -j it waits for them
 ifneq ($(filter flat-timing own-checks,$(MAKECMDGOALS)),)

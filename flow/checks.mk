@@ -13,7 +13,7 @@ PARTITION_SPEF ?= $(BUILD)/hiz_partition/6_final.spef
 FLAT_INPUTS = --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --partition-netlist $(PARTITION_NETLIST)
 TOP_INPUTS = --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF)
 
-.PHONY: flat-timing flat-timing-bad sensor-timing sensor-timing-bad ir-share ir-share-bad
+.PHONY: flat-timing flat-timing-bad sensor-timing sensor-timing-bad ir-share ir-share-bad vt-share vt-share-bad
 
 # Time both levels flat, from the final netlists and parasitics
 flat-timing:
@@ -102,6 +102,22 @@ top-check-lockup-bad: $(BUILD)/hiz/3_place.odb
 	@grep "^FAIL.*is not clocked by the element before it" $(BUILD)/hiz/check_damaged_lockup.log \
 		|| { grep "^FAIL" $(BUILD)/hiz/check_damaged_lockup.log; echo "check-bad: the chain check failed for another reason"; exit 1; }
 	@echo "check-bad: the chain check failed the latch on the wrong branch, as it must"
+
+# Count the SLVT share of the top's own cells, of the partition and of the
+# unit with its eight partitions, from the final netlists
+vt-share:
+	$(PYTHON_EXE) scripts/vt_share.py --top-netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST)
+
+# Give the top's own cells three quarters SLVT
+vt-share-bad:
+	@mkdir -p $(FLAT_DIR)
+	@echo "check: SLVT share with tests/cases/vt_share_top_slvt.v, which must fail"
+	@if $(PYTHON_EXE) scripts/vt_share.py --top-netlist tests/cases/vt_share_top_slvt.v \
+		--partition-netlist tests/cases/vt_share_partition.v > $(FLAT_DIR)/vt_bad.log 2>&1; then \
+		cat $(FLAT_DIR)/vt_bad.log; echo "check: the SLVT share check passed a bad input"; exit 1; fi
+	@grep "^top's own cells .* 75.0  FAIL" $(FLAT_DIR)/vt_bad.log \
+		|| { cat $(FLAT_DIR)/vt_bad.log; echo "check: the SLVT share check failed for another reason"; exit 1; }
+	@echo "check: the SLVT share check failed the bad top, as it must"
 
 # Measure the top's side of every partition boundary path against the
 # partition's signed budgets, in both modes at SS and FF, on the top's

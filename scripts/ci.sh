@@ -54,6 +54,7 @@ after() {
 function_checks() {
     step top_function signoff run signoff/hiz.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
     step partition_function signoff run signoff/hiz_partition.toml -j "$SIGNOFF_JOBS" --only lock,design,bench --out build/signoff/ci_partition_function
+    step vt_share_bad make vt-share-bad
 }
 
 # Partition through global placement and the top through its floorplan, with

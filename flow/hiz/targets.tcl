@@ -7,6 +7,9 @@
 set aspect_range {1.8 2.2}
 set max_channel_um 12.0
 
+# Cell mix of the top's own cells; make vt-share adds the partitions
+set max_slvt_pct 28
+
 # Partitions in index order: row, column and orientation
 set macro_master hiz_partition
 set macro_grid {
