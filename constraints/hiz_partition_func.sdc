@@ -87,7 +87,7 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 # The top captures scan_out in a lockup latch that is open while the clock is
 # low, so the edge that closes the capture is the rising edge one period
 # after the launch, the edge that this output delay counts from. The top
-# needs 281.5 ps before that edge at SS (180.0 ps at FF); against the
+# needs 288.7 ps before that edge at SS (180.3 ps at FF); against the
 # latch's opening edge it would need 760.4 ps, but data that arrives after
 # the opening edge passes through the open latch, and the top times the
 # borrowed time on the latch's own output paths.

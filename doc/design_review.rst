@@ -599,3 +599,85 @@ existed at the time. No flow stage or check was run for the review.
      - minor
      - Keep that wording in the records. Taken.
      - run record
+
+Port registers in the clock-tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock ECO was replaced by port-register balancing in the top's clock-tree stage
+and a trim by threshold voltage after the third ECO round (flow chapter, Clock tree and
+ECO and final). A reviewer with no part in the change read it against the plan while
+it was being tried on the release 1.0 placement: the code in the working tree, the
+plan's clocking, the sign-off clocks check, the trial logs of the clock-tree stage and
+a run of the trim on the release 1.0 routed database. No flow stage was run for the
+review, and the code changed three times while it was read. The covering run is the
+next build of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A refused trim raised an error inside the recipe that writes ``5_5_eco.odb``,
+       so make deleted the third ECO round's database and every rerun repeated the
+       round. The trim on the release 1.0 database was refused on hold (-2.2 ps
+       before and after) and threw away 35 swaps.
+     - major
+     - A refused trim leaves the database unchanged, writes the reason into
+       ``trim_summary.txt`` and ends normally. Taken.
+     - trim on the release 1.0 database; next top build
+   * - P2
+     - The trim read the constraints before the SPEF, so the budgets' reference
+       register was picked with no wires, and its hold gate took any hold above the
+       worst before, down to 0 ps. It times the functional mode at SS and FF only.
+     - minor
+     - Read the SPEF first, as the final stage does, and keep hold at the repair's
+       10 ps margin or no worse than before. Taken. Shift mode and TT are left to
+       the final stage and sign-off.
+     - next top build, sign-off
+   * - P3
+     - A swap from LVT to RVT slows the leaf's clock edge (BUFx8 at TT with 46 fF:
+       51.3 to 59.4 ps) against the 60 ps TT limit, and no stage after the trim
+       loads TT.
+     - minor
+     - Keep a swap only while the leaf's clock slew at SS, the slower corner, stays
+       within 60 ps. Taken.
+     - sign-off clocks
+   * - P4
+     - A scan chain's last register is a port register (``u_raster_ingress.word[177]``
+       drives ``scan_out[2]``), so a gated branch could move as a whole for one
+       register, shifting 256 others and, for a partition's issue branch, taking
+       query hold at FF from 23.2 to 2.2 ps of margin.
+     - minor
+     - Move a whole branch only when port registers are at least half of its
+       registers, and its leaves otherwise. Taken.
+     - ``make budgets`` on the next top build
+   * - P5
+     - A gate fed straight from its quarter's gate tap could be lifted above it, and
+       then misses every later delay stage that the top and partition balancing
+       puts in by the tap's name.
+     - minor
+     - Never feed a cell from above a trunk buffer. Taken.
+     - next top build
+   * - P6
+     - Late port registers have weak remedies: a trial stopped at 30.6 ps late with
+       lifts refused for wire length, and hold repair then added 1,273 buffers
+       against 992 in an earlier trial.
+     - minor
+     - Not taken in the clock-tree stage: balancing again after legalization, and
+       swapping leaf buffers by threshold voltage there and at global route, were
+       tried and left the port registers 53.4 ps late at global route, and the swaps
+       at global route stopped the repair with EST-0104. The trim after the third
+       ECO round swaps leaf buffers on extracted parasitics instead. Whether that is
+       enough is for the next top build to show.
+     - open; next top build
+   * - P7
+     - The third ECO round's stamp includes the trim, so an edit of the trim reruns
+       two extractions and the round.
+     - minor
+     - Not taken: the trim writes the round's database, so it belongs to its stamp.
+     - none

@@ -158,78 +158,67 @@ Port budgets
 
 The top drives every partition input from a register and captures every partition
 output in a register in the central band. The budgets count from the partition's mean
-clock arrival, and each is what the top needs at that pin group, worst over the eight
-partitions, rounded up to 10 ps, and never below the first plan's 300 ps before an
-input and 500 ps after an output (``constraints/hiz_partition_func.sdc``).
+clock arrival. Each covers what the top needs at its pin group, worst over the eight
+partitions and over the SS and FF corners, with at least 10 ps to spare, rounded to 10
+ps, and is never below the first plan's 300 ps before an input and 500 ps after an
+output (``constraints/hiz_partition_func.sdc``). A minimum input delay is the earliest
+that the top changes the pin after the mean, and a minimum output delay is minus the
+time for which the top needs the output held after it.
 
-The top's side was measured with ``make budgets`` (``scripts/boundary_budgets.tcl``) on
-the top's global-route database of trial 8 (commit ``e5a4587``, partition views of
-partition run L), at SS in functional mode. A partition's mean clock arrival is taken
-as the arrival at its ``clk`` pin plus 249.4 ps, the midpoint of the view's shortest and
-longest clock tree paths (539.5 to 543.1 ps over the eight). For an input the figure is
-the latest arrival at the pin after that mean; for an output, the part of the period
-that the top uses after the pin. The last column is the top's own slack at the pin with
-the partition view's checks.
+``make budgets`` (``scripts/boundary_budgets.tcl``) measures the top's side on a top
+database, in each mode at SS and at FF, one session each. It reads the budgets from the
+partition's signed constraints, so that the top is held to the numbers that the
+partition is signed off against, and it fails when a budget does not cover the top. A
+partition's mean clock arrival is taken as the arrival at its ``clk`` pin plus the
+midpoint of the view's shortest and longest clock tree paths at that corner. For an
+input the figure is the latest (setup) or earliest (hold) arrival at the pin after that
+mean. For an output it is the part of the period that the top uses after the pin
+(setup), or the time for which the top needs the data held after the mean (hold).
+``scan_out`` is captured at the top by a lockup latch that is open while the clock is
+low, so its setup figure counts to the latch's closing edge, the rising edge one
+period after the launch, from which its output delay counts: data that arrives after
+the opening edge passes through the latch, and the top times the borrowed time on the
+latch's own output paths. ``make budgets-bad`` shows the script stopping on a delay
+line that it cannot read and failing a verdict hold budget of 0 ps.
 
-==============  =========  ==========  =======  =======  ==========  ==================================
-Group           Direction  Top needs   Old      Budget   Top slack   Worst pin
-                           (ps)        (ps)     (ps)     (ps)
-==============  =========  ==========  =======  =======  ==========  ==================================
-query           input      199.7       300      300      +682.7      ``u_partition_3/query_tmax[9]``
-update_valid    input      350.8       300      360      +66.4       ``u_partition_3/update_valid``
-update address  input      455.0       300      460      +406.1      ``u_partition_7/update_zmax[9]``
+The budgets were restated from the routed and extracted top of release 1.0 (commit
+``02eeed3``, partition run S's views). The table gives the top's need at SS and FF and
+the old and new budgets, in ps.
+
+================  =====  =========  =========  ======  ======  ==================================
+Group             Side   Top, SS    Top, FF    Old     New     Worst pin (SS)
+================  =====  =========  =========  ======  ======  ==================================
+query             setup  202.1      91.0       300     300     ``u_partition_1/query_op``
+query             hold   20.2       -1.7       20      -20     ``u_partition_6/query_we``
+update_valid      setup  338.5      198.0      360     360     ``u_partition_4/update_valid``
+update address    setup  434.8      289.6      460     460     ``u_partition_7/update_zmax[11]``
 and depths
-``rst_n``       input      353.2       300      360      +51.8       ``u_partition_4/rst_n``
-``scan_in``     input      377.9       300      380      +394.4      ``u_partition_1/scan_in``
-verdict         output     201.0       500      500      +605.4      ``u_partition_7/verdict_code[0]``
-update_ready    output     723.4       500      730      +44.2       ``u_partition_7/update_ready``
-status          output     453.3       500      500      +333.1      ``u_partition_7/hold``
-``scan_out``    output     747.3       500      500      +59.4       ``u_partition_3/scan_out``
-==============  =========  ==========  =======  =======  ==========  ==================================
+update address    hold   34.1       11.3       20      0       ``u_partition_1/update_zmin[6]``
+and depths
+``rst_n``         setup  357.0      241.6      360     370     ``u_partition_3/rst_n``
+``scan_in``       setup  350.2      293.3      380     380     ``u_partition_2/scan_in``
+``scan_in``       hold   39.1       19.8       20      0       ``u_partition_5/scan_in`` (FF)
+verdict           setup  187.9      144.5      500     500     ``u_partition_3/verdict_code[1]``
+verdict           hold   22.1       14.8       0       40      ``u_partition_2/verdict_code[1]``
+update_ready      setup  668.1      424.1      730     730     ``u_partition_3/update_ready``
+status            setup  394.6      279.4      500     500     ``u_partition_3/hold``
+``scan_out``      setup  288.7      180.3      500     500     ``u_partition_0/scan_out``
+================  =====  =========  =========  ======  ======  ==================================
 
-Minimum budgets stay at 20 ps before an input and 0 ps after an output. The top's
-earliest input arrival is 24.8 ps (``query_addr``), and its outputs need the partition's
-data held 22.8 ps after the mean at ``verdict_code[1]`` of partition 1, which the
-partition's output registers give with the view's 84.9 ps of hold slack there; no other
-group needs more than 0. ``update_ready`` ends at the depth channels' credit registers at
-the west end of the band, so partition 7's pin is the farthest from them. The
-``scan_out`` figure counts to the opening edge of the lockup latch that captures it
-(268.0 ps to its closing edge), so the old 500 ps stands. ``scan_en`` has no timed path
-in this mode.
+The groups that the table leaves out had at least 20 ps to spare on both sides. At FF
+the top changes ``query_we`` 1.7 ps before the partition's mean and the depths 11.3
+ps after it, which the old 20 ps minimum did not cover, and the verdict outputs need
+the partition's data held 22.1 ps after the mean at SS. The old ``rst_n`` budget
+covered the top by 3.0 ps. In shift mode the top's own 2,500 ps ``scan_in`` budget and
+its wire to the partition pin reach 2,628.3 ps at SS, so the partition's shift budget
+for ``scan_in`` is 2,650 ps, and the shift mode takes the functional minimum delays.
+Against the latch's opening edge ``scan_out`` would need 760.4 ps.
 
-The wider input budgets leave the partition 610 ps for ``update_valid`` and ``rst_n``
+The new budgets leave the partition 610 ps for ``update_valid``, 600 ps for ``rst_n``
 and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
-``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin.
-Partition runs O, P and S were built and signed off with these budgets; run N and
-earlier runs had the old ones (``runs/partition_outline.rst``).
-
-The same script measured the routed and extracted top of the release run (commit
-``02eeed3``, ``BUDGET_ODB=build/hiz/6_final.odb BUDGET_SPEF=build/hiz/6_final.spef``, run
-S's views, a view insertion of 260.2 ps, the midpoint of 214.8 and 305.6 ps):
-
-==============  =========  ==========  =======  ==========  ==================================
-Group           Direction  Top needs   Budget   Top slack   Worst pin
-                           (ps)        (ps)     (ps)
-==============  =========  ==========  =======  ==========  ==================================
-query           input      202.1       300      +636.1      ``u_partition_1/query_op``
-update_valid    input      338.5       360      +130.9      ``u_partition_4/update_valid``
-update address  input      434.8       460      +415.8      ``u_partition_7/update_zmax[11]``
-and depths
-``rst_n``       input      357.0       360      +86.0       ``u_partition_3/rst_n``
-``scan_in``     input      350.2       380      +472.2      ``u_partition_2/scan_in``
-verdict         output     187.9       500      +646.0      ``u_partition_3/verdict_code[1]``
-update_ready    output     668.1       730      +124.9      ``u_partition_3/update_ready``
-status          output     394.6       500      +419.3      ``u_partition_3/hold``
-``scan_out``    output     760.4       500      +52.4       ``u_partition_3/scan_out``
-==============  =========  ==========  =======  ==========  ==================================
-
-Every setup figure is within its budget except ``scan_out``, which counts to the lockup
-latch's opening edge (281.5 ps to its closing edge, with no time borrowed). The earliest
-input arrival is 20.2 ps (``query_we`` of partition 6) against the 20 ps minimum, and
-the verdict outputs need the partition's data held 22.1 ps after the mean
-(``verdict_code[1]`` of partition 2) against the 0 ps minimum, with +75.8 ps of the
-top's own hold slack there; flat timing of the release run passes across every
-boundary. The budgets were not changed to these figures.
+``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin. The
+partition must hold the verdict outputs 40 ps after its mean clock and tolerate query
+inputs that change 20 ps before it.
 
 Top level
 ---------
@@ -289,16 +278,18 @@ crosses 47.5 um of band, which holds about 990 M4 tracks and 740 M6 tracks over 
 sensor (M4 is free there, and M6 between the sensor's own straps), against the
 raster word and the query and update buses of one half of the unit, about 600 nets.
 
-With the partition outline of 139.32 x 118.26 um, the floorplan of the recorded top
-placement run comes out as follows.
+With the released partition outline of 136.674 x 115.83 um, the floorplan comes out as
+follows. The figures are those that the final targets check measured on the routed top
+of release 1.0 (commit ``02eeed3``, ``make top-check-final``).
 
 ==========================  ================================
 Figure                      Value
 ==========================  ================================
-Channel                     9.288 um
-Band (sensor and keep-out)  47.52 um
-Die                         596.16 x 298.08 um
-Aspect                      2.00
+Channel                     10.206 um
+Band between the rows       120.15 to 168.48 um (48.33 um)
+Die                         589.248 x 289.44 um
+Aspect                      2.036
+Sensor with its keep-out    y 122.72 to 166.72 um, centred at x 293.664 um
 ==========================  ================================
 
 Sensor and keep-out

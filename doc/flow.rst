@@ -223,6 +223,29 @@ the port budgets, once they count from the tree, cannot be read twice into one s
 With both corners loaded, the tree builder picks its dummy loads from the FF library,
 which has no physical cell (CTS-0118), so the tree is built without them.
 
+At the top, the stage then aims the port registers at the mean register arrival that
+the port budgets and the sign-off port skew count from (``balance_port_registers`` in
+``flow/hiz/clock_blocks.tcl``). The port registers are found by query: the registers
+that an input port reaches and those that launch an output port, outside the
+partitions and the sensor. Each round measures their offsets from the mean at SS and
+FF. A gated branch whose port registers are off by more than 10 ps at either corner
+gets a delay buffer ahead of its gate, or has its gate fed one buffer higher up the
+tree, whichever leaves the smaller offset at the worse corner. Only a branch whose
+registers are at least half port registers moves as a whole, since a scan chain's last
+register is a port register too. A delay buffer adds
+about 28 ps at SS and 16 ps at FF, and one buffer level is about 36 and 21 ps. The
+leaves of the other branches are moved the same way by their own port registers. A
+branch is fed higher only where the new wire is no longer than 80 um or than the wire
+to the stage it bypasses, so that the clock repair puts no buffer in it, and never
+from above a trunk buffer, whose taps the later balancing delays by name. The partitions
+are then balanced to the top's registers again, since the port registers move the
+top's mean. The global-route stage reports the port registers' offsets
+(``reports/grt_port_registers_before.txt`` and ``grt_port_registers.txt``) but moves
+none: delay buffers and threshold-voltage swaps put in on the global routes stopped the
+repair after them with EST-0104 in three trials, as the branch balancing had in trial
+6, and balancing again after the clock-tree stage's legalization left the port
+registers later, not earlier (53.4 ps at global route).
+
 Routing
 ~~~~~~~
 
@@ -296,15 +319,23 @@ rounds) gives the slacks before and after the repair and what the round did. A r
 a database that meets setup, hold and slew passes it on unchanged, so a third round
 after a second that closed costs only its extraction and timing.
 
-At the top, ``flow/hiz/clock_eco.tcl`` then edits the third round's database in place:
-it swaps the six buffers of the output queue's two slot branches below their clock
-gates from LVT to RVT cells of the same drive, which have the same outline and pins, so
-that no cell moves and no wire changes. In a probe on the release run's database it
-moved the 527 ``slot_word`` port registers about 18 ps later at SS and 5.5 ps at FF, and
-sign-off's clocks check then passed at every corner (``runs/top_ports.rst``, the release
-run). It writes ``reports/clock_eco.txt``. It stops the flow unless it finds
-exactly those six cells. The script is part of the third round's stamp, and the
-partition has none.
+At the top, ``flow/hiz/clock_trim.tcl`` then trims the clock on the third round's
+database. A session of its own extracts it first, and the trim reads that SPEF at SS
+and FF, finds the port registers by query as the clock-tree stage does, and swaps
+the buffers of the leaves whose port registers are still more than 15 ps off the
+mean to the next threshold voltage of the same cell, worst first, keeping a swap only
+when it brings the leaf closer. The cells of one drive have the same outline and pins
+in every threshold voltage, so no cell moves and no wire changes, and the final stage
+extracts the database again. A swap to a slower cell is kept only while the leaf's
+clock slew at SS stays within 60 ps, the TT limit, since no session here loads TT.
+The script times its own result: it keeps the database as the ECO round wrote it,
+and says why in its summary, when setup at SS or FF is missed after the swaps and was
+not before, when hold falls below the repair's 10 ps margin and below what it was, or
+when the port registers end further from the mean. It writes
+``reports/trim_summary.txt`` and the port registers' offsets before and after
+(``trim_port_registers_before.txt``, ``trim_port_registers.txt``). The script and
+``clock_blocks.tcl`` are part of the third round's stamp, and the partition has
+neither.
 
 The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
 SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the
@@ -375,8 +406,8 @@ the floorplan before placement with ``make top-check-floorplan-early``, which re
 placed design with ``make top-check-floorplan``. ``make top-check-bad`` moves the
 keep-out 8 um west and swaps the two depth return groups with
 ``tests/cases/damage_top_floorplan.tcl``, and must see the check fail. On the
-databases of the current top, both checks met every target, with a die of 596.160 x
-298.080 um (aspect 2.000) and channels of 9.288 um. For the top,
+routed top of release 1.0, the final targets check met every target, with a die of
+589.248 x 289.440 um (aspect 2.036) and channels of 10.206 um. For the top,
 ``check_design.tcl`` also runs ``check_power_grid`` on VDD_SNS.
 
 Settings

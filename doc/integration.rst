@@ -319,25 +319,42 @@ File                            Contents
 ``netlist/*_pwr.v``             the same with supply connections, for LVS, with taps,
                                 decaps and fillers
 ``spef/*.spef``                 the one extracted corner of each level
-``sdc/*.sdc``                   the top's ``func`` and ``shift`` constraints as signed
-                                off, and the partition's port budgets
+``sdc/*_{ss,tt,ff}.sdc``        the top's ``func`` and ``shift`` constraints and the
+                                partition's, stand-alone, one file a corner
 ``sensor/*``                    the sensor's LEF, Liberty and model, as in ``views/``
 ==============================  ==========================================================
 
-The SDC files source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` picks the
-register clock pin nearest the mean clock arrival as the ``-reference_pin`` of every
-port budget. You need that file in your timing session, or you can name the register
-that the manifest gives, or count each budget from ``clk`` with the mean arrival added.
-The timing views list ``VDD``, ``VSS`` and ``VDD_SNS`` as plain input pins, with no
-``pg_pin`` groups, and the abstracts carry no antenna values.
+The signed constraints in ``constraints/`` count every port budget from the register
+clock pin nearest the mean clock arrival, which ``at_mean_arrival`` in the sign-off
+tool's ``sdc.tcl`` picks in the timing session. The hand-off files need nothing
+outside themselves: ``scripts/handoff_sdc.tcl`` reads the signed constraints on the
+final database and SPEF of the level, one corner a session, and writes them again with
+the picked register as a literal ``-reference_pin``. The pick differs by corner, so
+there is one file for each level, mode and corner. The check times every port group
+(each target of ``set_input_delay`` and ``set_output_delay``) at setup and hold with the
+signed and the stand-alone file, and fails unless they agree within 0.5 ps. In shift
+mode ``scan_en`` is held at 1, and OpenSTA passes no clock through a clock gate whose
+``SE`` is held, so the pick leaves out the gated registers there and differs from the
+sign-off tool's by a few picoseconds. Each shift file's header names the sign-off
+tool's register and that difference.
+
+The timing views carry ``voltage_map`` entries at the corner's voltage, ``pg_pin``
+groups for ``VDD`` and ``VSS`` (and ``VDD_SNS``, the sensor's own supply, in the top's
+views), and a ``related_power_pin`` and ``related_ground_pin`` on every signal pin.
+``scripts/handoff_liberty.py`` takes each port's supply from the cells on its net in
+the final netlists. Every port of both levels reaches only cells on ``VDD`` and
+``VSS``. No port reaches the sensor, so no signal pin is related to ``VDD_SNS``. The
+abstracts carry no antenna values.
 
 The target stops with a message when an input is missing, when a level's final
 database is older than its floorplan, when a stage's database was not made from the
 present database of the stage before it, or when the top was built on another
 partition layout or other partition views. It runs no flow stage. It keeps to 4
-threads (``HANDOFF_THREADS``), one OpenROAD session at a time, and took about 3 minutes
-in the trial. The check step reads the views of each corner in ``sta`` and fails on any
-warning, holds the abstracts to the netlists' ports and supplies, and prints the views'
+threads (``HANDOFF_THREADS``), one OpenROAD session at a time. With 3 threads on the
+release 1.0 databases it took 13 minutes 50 seconds, of which the 24 sessions of the
+constraint files took about 13. The check step reads the views of each corner in
+``sta`` and fails on any warning or on a signal pin without a related supply, holds the
+abstracts to the netlists' ports and supplies, and prints the views'
 clock-to-output and setup arcs beside the matching paths of ``make flat-timing``, or
 says "not compared" when those reports are missing or older than the layouts.
 

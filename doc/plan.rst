@@ -174,6 +174,8 @@ channels (um)                                      10.206
 =====================  ==========================  ==========================
 
 The top's die follows from the partition's with the same band (47.52 um), margins
-(4.32 um) and column grid as now. These outlines are not yet built: the present one,
-139.32 x 118.26 um for the partition and 596.16 x 298.08 um for the top, gave the runs
-recorded here (50.8% utilization).
+(4.32 um) and column grid. These are the released outlines: the final targets check
+measured a partition of 136.674 x 115.83 um at 53.1% utilization (partition run S) and
+a top of 589.248 x 289.44 um with channels of 10.206 um (release 1.0, commit
+``02eeed3``). The first placement runs of both levels used an earlier outline of
+139.32 x 118.26 um for the partition and 596.16 x 298.08 um for the top.

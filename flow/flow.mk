@@ -81,7 +81,7 @@ $$($(1)_DIR)/stamps/eco2: $$($(1)_DIR)/5_3_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_3_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/eco3: $$($(1)_DIR)/5_4_eco.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) $$(wildcard flow/$(1)/clock_eco.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) $$(wildcard flow/$(1)/clock_trim.tcl) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_blocks.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_5_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_5_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
@@ -138,7 +138,9 @@ $$($(1)_DIR)/5_5_eco.odb: $$($(1)_DIR)/stamps/eco3
 	$$(call run_openroad,flow/lib/extract.tcl,$(1),5_4_extract,FLOW_STAGE=5_4_eco)
 	$$(call run_openroad,flow/lib/eco.tcl,$(1),5_5_eco,FLOW_ECO_SOURCE=5_4_eco FLOW_ECO_TARGET=5_5_eco)
 	@cat $$($(1)_DIR)/reports/eco3_summary.txt
-	$$(if $$(wildcard flow/$(1)/clock_eco.tcl),$$(call run_openroad,flow/$(1)/clock_eco.tcl,$(1),5_5_clock_eco))
+	$$(if $$(wildcard flow/$(1)/clock_trim.tcl),$$(call run_openroad,flow/lib/extract.tcl,$(1),5_5_extract,FLOW_STAGE=5_5_eco))
+	$$(if $$(wildcard flow/$(1)/clock_trim.tcl),$$(call run_openroad,flow/$(1)/clock_trim.tcl,$(1),5_5_clock_trim))
+	$$(if $$(wildcard flow/$(1)/clock_trim.tcl),@cat $$($(1)_DIR)/reports/trim_summary.txt)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 	$$(call run_openroad,flow/lib/final.tcl,$(1),6_final)

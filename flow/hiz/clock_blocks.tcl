@@ -414,6 +414,13 @@ proc clock_blocks {} {
     balance_gated_branches
     balance_free_taps
     balance_top_and_partitions $partition_buffers
+
+    # Aim the port registers at the mean, then the partitions at the top's
+    # registers again, since the port registers move the top's mean
+    balance_port_registers
+    set ::clock_delay_tag ports_
+    balance_top_and_partitions $partition_buffers
+    set ::clock_delay_tag ""
 }
 
 # Delay the top's registers below each tap to the partitions' registers, or
@@ -451,6 +458,455 @@ proc balance_top_and_partitions {partition_buffers} {
         puts "clock: warning, the partitions' registers still early after $stages delay buffers"
     }
     puts [format "clock: %d delay buffers ahead of each partition, their registers now at %.1f ps" $stages $target]
+}
+
+# Registers on the top's port paths
+# Found by query: the registers that an input port reaches and those that
+# launch an output port, outside the partitions and the sensor. Their clock
+# pins are returned as timing pins.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ne "clk"} {
+            lappend inputs $port
+        }
+    }
+    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set pins [dict create]
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    return [dict values $pins]
+}
+
+# Offsets of the port registers from the mean register arrival, in ps
+# The mean and each register's arrival (midway between early and late) are
+# the ones that the port budgets and the sign-off port skew count from, at
+# each corner loaded. Returns {pin {corner offset ...} ...} and the means.
+proc port_register_offsets {pins} {
+    lassign [::clock_arrival::measure clk] name arrivals means
+    set offsets [dict create]
+    foreach pin $pins {
+        if {![dict exists $arrivals $pin]} {
+            error "clock: no clock arrival at [get_full_name $pin]"
+        }
+        set by_corner {}
+        dict for {corner time} [dict get $arrivals $pin] {
+            lappend by_corner $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+        dict set offsets $pin $by_corner
+    }
+    return [list $offsets [dict map {corner time} $means {expr {$time * 1e12}}]]
+}
+
+# Clock net of a register and the cell that drives it
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Gate above a clock net, or the empty string for a free branch
+proc clock_domain {net} {
+    while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+# Whether a clock net reaches a partition or the sensor
+proc clocks_block {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Put a delay buffer ahead of a clock cell's input
+proc insert_clock_delay {driver name} {
+    global clock_delay_buffer
+    set design [ord::get_db_block]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+    }
+    set buffer [odb::dbInst_create $design [[ord::get_db] findMaster $clock_delay_buffer] clkbuf_$name]
+    set net [odb::dbNet_create $design clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Feed a clock cell from the net one buffer up its tree
+# A delay buffer that is left without loads is removed. Returns 0 where the
+# stage above is no buffer, so that no register leaves its gate.
+proc lift_clock_cell {cell} {
+    global port_lift_reach
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+        set input [$cell findITerm CLK]
+    }
+    set feed [$input getNet]
+    set driver [clock_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+    }
+
+    # Stay below the trunk, whose taps the top and partition balancing
+    # delays by name
+    if {[string match clkbuf_trunk_* [$driver getName]] || [string match clkbuf_0_trunk [$driver getName]]} {
+        return 0
+    }
+    set upper [[$driver findITerm A] getNet]
+
+    # Keep the new wire short enough that the clock repair leaves it alone,
+    # unless it is no longer than the wire to the stage it bypasses
+    set upper_driver [clock_driver $upper]
+    if {$upper_driver ne ""} {
+        lassign [$upper_driver getLocation] upper_x upper_y
+        lassign [$cell getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set new_wire [expr {abs($upper_x - $x) + abs($upper_y - $y)}]
+        set old_wire [expr {abs($upper_x - $driver_x) + abs($upper_y - $driver_y)}]
+        if {$new_wire > max($port_lift_reach * $units, $old_wire + 10 * $units)} {
+            return 0
+        }
+    }
+    $input disconnect
+    $input connect $upper
+    set loads 0
+    foreach iterm [$feed getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    if {!$loads && [string match *delay* [$driver getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $feed
+    }
+    return 1
+}
+
+# Bring the port registers to the mean arrival
+# The tree builder and the branch balancing above aim whole branches at a
+# branch mean, and left the output queue's slot registers 20 to 62 ps before
+# the mean and single registers on far slices of split leaves up to 48 ps
+# after it (release 1.0, SS). Within one gated branch the tree builder's
+# leaves spread by up to 55 ps, and a branch heavy in wire comes out later
+# at FF than at SS. Each round moves the gated branches whose port registers
+# are off the mean by more than the band at either corner: a delay buffer
+# ahead of the gate, or the gate fed one buffer higher, whichever leaves the
+# smaller offset at the worse corner. In the branches left in place, each
+# leaf is moved the same way by its own port registers. The steps are a
+# BUFx4 delay buffer and a leaf-level buffer of the release 1.0 tree at each
+# corner.
+set port_register_band 10.0
+set port_lift_reach 80.0
+set port_delay_step {SS 28.0 TT 20.0 FF 16.0}
+set port_lift_step {SS 36.0 TT 26.0 FF 21.0}
+
+# Choose delay, lift or nothing for a group's mean offsets {corner ps ...}
+proc port_move {offsets} {
+    global port_register_band port_delay_step port_lift_step
+    set worst [tcl::mathfunc::max {*}[lmap {corner value} $offsets {expr {abs($value)}}]]
+    if {$worst <= $port_register_band} {
+        return ""
+    }
+    set delayed [tcl::mathfunc::max {*}[lmap {corner value} $offsets {expr {abs($value + [dict get $port_delay_step $corner])}}]]
+    set lifted [tcl::mathfunc::max {*}[lmap {corner value} $offsets {expr {abs($value - [dict get $port_lift_step $corner])}}]]
+    if {$delayed <= $lifted && $delayed < $worst - 4.0} {
+        return delay
+    }
+    if {$lifted < $delayed && $lifted < $worst - 4.0} {
+        return lift
+    }
+    return ""
+}
+
+# Mean of each corner's offsets, from {corner {ps ...} ...}
+proc corner_means {values} {
+    return [dict map {corner list} $values {expr {[tcl::mathop::+ {*}$list] / [llength $list]}}]
+}
+
+proc balance_port_registers {{rounds 8}} {
+    set design [ord::get_db_block]
+    set pins [port_register_pins]
+    puts "clock: [llength $pins] port registers"
+    for {set round 0} {$round <= $rounds} {incr round} {
+        lassign [port_register_offsets $pins] offsets means
+        set leaf_offsets [dict create]
+        set domain_offsets [dict create]
+        set domain_of_leaf [dict create]
+        set worst_early 0.0
+        set worst_late 0.0
+        dict for {pin by_corner} $offsets {
+            set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+            if {![dict exists $domain_of_leaf $net_name]} {
+                dict set domain_of_leaf $net_name [clock_domain [$design findNet $net_name]]
+            }
+            set domain [dict get $domain_of_leaf $net_name]
+            dict for {corner value} $by_corner {
+                set worst_early [expr {min($worst_early, $value)}]
+                set worst_late [expr {max($worst_late, $value)}]
+                dict lappend leaf_offsets $net_name $corner $value
+                dict lappend domain_offsets $domain $corner $value
+            }
+        }
+        puts [format "clock: port round %d, mean %s, port registers from %.1f to %.1f ps" $round \
+            [join [lmap {corner time} $means {format "%s %.1f" $corner $time}] ", "] $worst_early $worst_late]
+        if {$round == $rounds} {
+            break
+        }
+
+        # Move whole gated branches
+        # Only a branch whose registers are mostly port registers moves as a
+        # whole. A scan chain's last register is a port register too, and
+        # moving its whole branch for it would shift hundreds of others.
+        set moved_domains {}
+        dict for {domain values} $domain_offsets {
+            if {$domain eq ""} {
+                continue
+            }
+            set port_count [expr {[llength $values] / 2 / [llength [dict keys $means]]}]
+            set gate [$design findInst $domain]
+            if {2 * $port_count < [llength [registers_of_gate $gate]]} {
+                continue
+            }
+            set by_corner [dict create]
+            foreach {corner value} $values {
+                dict lappend by_corner $corner $value
+            }
+            set gate [$design findInst $domain]
+            set move [port_move [corner_means $by_corner]]
+            if {$move eq "delay"} {
+                insert_clock_delay $gate port_delay_$::clock_delay_tag[$gate getId]_$round
+            } elseif {$move eq "" || ![lift_clock_cell $gate]} {
+                continue
+            }
+            lappend moved_domains $domain
+        }
+
+        # Move the leaves of the other branches
+        set leaf_moves 0
+        dict for {net_name values} $leaf_offsets {
+            if {[dict get $domain_of_leaf $net_name] in $moved_domains} {
+                continue
+            }
+            set net [$design findNet $net_name]
+            set driver [clock_driver $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [clocks_block $net]} {
+                continue
+            }
+            set by_corner [dict create]
+            foreach {corner value} $values {
+                dict lappend by_corner $corner $value
+            }
+            set move [port_move [corner_means $by_corner]]
+            if {$move eq "delay"} {
+                insert_clock_delay $driver port_delay_$::clock_delay_tag[$driver getId]_$round
+            } elseif {$move eq "" || ![lift_clock_cell $driver]} {
+                continue
+            }
+            incr leaf_moves
+        }
+        puts "clock: port round $round, [llength $moved_domains] gated branches and $leaf_moves leaves moved"
+        if {![llength $moved_domains] && !$leaf_moves} {
+            break
+        }
+        estimate_parasitics $::clock_estimate
+    }
+}
+
+# Mean offset of each leaf's port registers at each corner
+proc leaf_offsets {pins} {
+    lassign [port_register_offsets $pins] offsets means
+    set leaves [dict create]
+    dict for {pin by_corner} $offsets {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict for {corner value} $by_corner {
+            dict lappend leaves [$net getName] $corner $value
+        }
+    }
+    return [dict map {name values} $leaves {
+        set by_corner [dict create]
+        foreach {corner value} $values {
+            dict lappend by_corner $corner $value
+        }
+        corner_means $by_corner
+    }]
+}
+
+proc worst_offset {offsets} {
+    return [tcl::mathfunc::max {*}[lmap {corner value} $offsets {expr {abs($value)}}]]
+}
+
+# Swap a leaf buffer to the next threshold voltage of the same outline
+# Left of the mean it goes slower (SL, L, R), right of it faster. The cells
+# of one drive share outline and pins, so no wire changes.
+proc next_threshold {master_name direction} {
+    set order {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem tag]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $tag] + ($direction eq "slower" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $stem[lindex $order $index]]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+
+# Worst clock slew at a leaf's loads, in ps, at the corners loaded
+# A slower buffer gives a slower edge. The clock slew limit is 60 ps at TT,
+# which no session here loads, so a swap is kept only while the slew stays
+# within it at SS, the slower corner.
+set trim_slew_limit 60.0
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "clock: no timing pin $name"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Swap clock buffers of the port registers between threshold voltages
+# A leaf whose port registers are off the mean by more than the band at
+# either corner, worst first, has its buffer swapped one threshold voltage at
+# a time, slower when it is early and faster when it is late, or else the
+# buffer above it. A swap that does not bring the leaf closer, takes the
+# worst hold slack below the floor or, one level up, puts another leaf
+# further out, is undone. Writes each swap to the channel
+# when one is given, and returns the number of swaps.
+proc trim_port_leaves {band limit {channel ""} {hold_floor -Inf}} {
+    set pins [port_register_pins]
+    set design [ord::get_db_block]
+    set exhausted {}
+    set swaps 0
+    for {set attempt 0} {$attempt < $limit} {incr attempt} {
+        set leaves [leaf_offsets $pins]
+        set overall [tcl::mathfunc::max 0.0 {*}[lmap {name offsets} $leaves {worst_offset $offsets}]]
+        set candidates {}
+        dict for {name offsets} $leaves {
+            set worst [worst_offset $offsets]
+            if {$worst > $band && $name ni $exhausted} {
+                lappend candidates [list $worst $name $offsets]
+            }
+        }
+        if {![llength $candidates]} {
+            break
+        }
+        lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] worst name offsets
+        set net [$design findNet $name]
+        set mean_offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+        set direction [expr {$mean_offset < 0 ? "slower" : "faster"}]
+
+        # Try the leaf's own buffer, then the buffer above it, which moves the
+        # leaf's siblings too and is kept only if no leaf ends further out
+        set kept 0
+        set cell [clock_driver $net]
+        foreach level {leaf parent} {
+            if {$cell eq "" || ![string match BUF* [[$cell getMaster] getName]] || [string match clkbuf_trunk_* [$cell getName]]} {
+                break
+            }
+            set cell_net [[$cell findITerm Y] getNet]
+            if {[clocks_block $cell_net]} {
+                break
+            }
+            set old [$cell getMaster]
+            set new [next_threshold [$old getName] $direction]
+            if {$new ne "" && [$new getWidth] == [$old getWidth] && [$new getHeight] == [$old getHeight]} {
+                $cell swapMaster $new
+                set now [leaf_offsets $pins]
+                set after [worst_offset [dict get $now $name]]
+                set now_overall [tcl::mathfunc::max 0.0 {*}[lmap {leaf offsets} $now {worst_offset $offsets}]]
+                set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+                if {$after < $worst - 2.0 && ($level eq "leaf" || $now_overall <= $overall) \
+                        && [leaf_slew $cell_net] <= $::trim_slew_limit && $hold >= $hold_floor} {
+                    if {$channel ne ""} {
+                        puts $channel [format "%s (%s of %s): %s -> %s, leaf from %.1f to %.1f ps" [$cell getName] $level $name \
+                            [$old getName] [$new getName] $worst $after]
+                    }
+                    incr swaps
+                    set kept 1
+                    break
+                }
+                $cell swapMaster $old
+            }
+            set cell [clock_driver [[$cell findITerm A] getNet]]
+        }
+        if {!$kept} {
+            lappend exhausted $name
+        }
+    }
+    puts "clock: $swaps clock buffers swapped to another threshold voltage"
+    return $swaps
+}
+
+# Report the port registers' offsets from the mean, worst first
+proc report_port_registers {file} {
+    set pins [port_register_pins]
+    lassign [port_register_offsets $pins] offsets means
+    set rows {}
+    dict for {pin by_corner} $offsets {
+        set worst 0.0
+        dict for {corner offset} $by_corner {
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        lappend rows [list $worst [get_full_name $pin] $by_corner [$net getName]]
+    }
+    set rows [lsort -real -decreasing -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} -index 0 $rows]
+    set channel [open $file w]
+    puts $channel "Port registers' clock arrival less the mean register arrival, ps"
+    puts $channel "mean [join [lmap {corner time} $means {format "%s %.1f" $corner $time}] {, }]; [llength $rows] port registers"
+    foreach row $rows {
+        lassign $row worst name by_corner net
+        puts $channel [format "%7.1f  %s  %s  %s" $worst [join [lmap {corner offset} $by_corner {format "%s %.1f" $corner $offset}] " "] $name $net]
+    }
+    close $channel
+    lassign [lindex $rows 0] worst name
+    puts [format "clock: worst port register %s at %.1f ps from the mean" $name $worst]
+    return $worst
 }
 
 # Trunk along the band

@@ -59,6 +59,9 @@ if {[file exists flow/$block/clock_blocks.tcl]} {
     source flow/$block/clock_blocks.tcl
     report_mode_timing func $build_dir/reports/grt_func_unbalanced.txt
     set offset [report_clock_balance "at global route"]
+    if {[llength [info procs report_port_registers]]} {
+        report_port_registers $build_dir/reports/grt_port_registers_before.txt
+    }
     if {$offset > 30.0} {
 
         # The new delay buffers' nets have no routes until the incremental
@@ -144,6 +147,9 @@ report_mode_timing func $build_dir/reports/grt_func.txt
 report_long_paths $build_dir/reports/grt_func_paths.txt 200
 report_area $build_dir/reports/grt_area.txt
 report_vt_share $build_dir/reports/grt_vt.txt
+if {[llength [info procs report_port_registers]]} {
+    report_port_registers $build_dir/reports/grt_port_registers.txt
+}
 write_guides $build_dir/5_1_grt.guide
 write_db $build_dir/5_1_grt.odb
 
