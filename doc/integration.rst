@@ -171,6 +171,41 @@ Ports                                  func (ps)   shift (ps)  Note
 ``rst_n``                              1000        1000        ``set_max_delay``
 =====================================  ==========  ==========  ========================
 
+Partition port budgets
+----------------------
+
+You receive the partition as a hardened block with its own constraints. Its port
+budgets count from the partition's own mean clock arrival, and the top meets each of
+them in both modes at SS and FF (``make budgets`` on the routed top). In ps:
+
+==========================================  ==========  ==========  ==================
+Ports                                       Input max   Input min   Note
+==========================================  ==========  ==========  ==================
+``query_*``                                 300         -20         changes 20 ps
+                                                                    before the mean
+``update_valid``                            360         20
+``update_addr``, ``update_zmin``,           460         0
+``update_zmax``
+``rst_n``                                   370         20
+``scan_en``, ``scan_in``                    380         0           2,650 in shift
+==========================================  ==========  ==========  ==================
+
+==========================================  ==========  ==========  ==================
+Ports                                       Output max  Output min  Note
+==========================================  ==========  ==========  ==================
+``verdict_valid``, ``verdict_code``         500         -40         held 40 ps after
+                                                                    the mean
+``update_ready``                            730         0
+``hold``, ``busy``                          500         0
+``scan_out``                                500         0           to the closing
+                                                                    edge of the
+                                                                    top's lockup
+                                                                    latch
+==========================================  ==========  ==========  ==================
+
+In shift mode every other budget is 2,500 ps, with the same minimum delays. The
+floorplan chapter (Port budgets) derives them from the measured top.
+
 Reset
 -----
 
@@ -284,14 +319,10 @@ These figures are estimates:
 
 Both levels are signed off, and ``signoff/pending`` is empty. These items stay open:
 
-- The top's side of the partition port budgets, measured on the routed top, misses two
-  of them on paper: the verdict outputs need 22.1 ps of hold after the partition's mean
-  clock against a 0 ps minimum, and ``scan_out`` counts 760.4 ps to the lockup latch's
-  opening edge against 500 ps (281.5 ps to its closing edge). Flat timing passes on
-  both. The floorplan chapter gives the whole table.
-- The port skew limit at the top is met by a clock ECO after routing
-  (``flow/hiz/clock_eco.tcl``), which swaps six clock buffers of the output queue to
-  RVT, and not by the clock tree stage.
+- The partition's port budgets were restated from the routed release 1.0 top, and
+  the clock-tree stage's port-register balancing and the clock trim replace the clock
+  ECO of release 1.0. Both have been built only in development runs so far, not in a
+  release run (README, Open items).
 
 Hand-off views
 --------------

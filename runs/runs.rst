@@ -476,3 +476,31 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after seven passes, and after the ECO round
      - 
      - ``top_ports.rst``
+
+CI runs
+-------
+
+Each row is one run of ``make ci`` (through ``.ci/run``) whose figure the README once
+gave. Every run ended 11 passed, 0 failed.
+
+==============  ==============================================  ================
+Commit          Setting                                         Time (minutes)
+==============  ==============================================  ================
+``ebc18c4``     clean clone, empty home folder, ``THREADS=1       44.0
+                SIGNOFF_JOBS=1``, two 7-thread routing runs
+                beside it
+``38b4b4a``     ``THREADS=2 SIGNOFF_JOBS=2``                    24.7
+``908ddcb``     ``THREADS=4 SIGNOFF_JOBS=4``                    17.3
+``a45a5fa``     defaults (8 threads, 6 sign-off jobs), idle     19.6
+                machine
+``0ba8068``     clean clone, empty home folder                  about 11
+``326a648``     clean clone, empty home folder, ``THREADS=4     15.5
+                SIGNOFF_JOBS=3``, two routing runs beside it
+``68b8b36``     clean clone, empty home folder, defaults        11.0
+``e7ecbb2``     clean clone, empty home folder, ``THREADS=4     26.4
+                SIGNOFF_JOBS=2``, an 8-thread routing run
+                beside it on a slower machine
+``6b1713f``     clean clone, empty home folder, ``THREADS=4     23.1
+                SIGNOFF_JOBS=2``, the top's 5-job sign-off
+                beside it
+==============  ==============================================  ================

@@ -8,19 +8,18 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: both levels signed off (SIGNOFF PASS), release 1.0.** The release run
-built both levels from an empty build folder with `make -k -j2 THREADS=8 SIGNOFF_JOBS=5
-SIGNOFF_FLAGS=--record signoff` at commit `7cc653b`. The partition repeated run S
-figure for figure and its `signoff run` ended `SIGNOFF PASS hiz_partition: 28 passed`.
-The top repeated trial 10, and its sign-off failed only on port skew (62.1 ps at SS
-against 50 ps), so commit `02eeed3` added a clock ECO on the routed top
-(`flow/hiz/clock_eco.tcl`), and the same `make signoff` resumed from the stamps:
-the clock ECO ran, and the top's `signoff run --record` ended `SIGNOFF PASS hiz: 29
-passed; not applicable: frozen, antenna, rebuilt, faults, record`, with lock and levels
-passing. Every own check then passed on those databases, the sensor check once it was
-run after flat timing (it had raced ahead of it under `-j2`, which the `Makefile` now
-prevents). The records are `runs/partition_outline.rst` and `runs/top_ports.rst` (the
-sections on the release run). The RTL is frozen (design plan, RTL freeze).
+**Status: release 1.0 is signed off at both levels (SIGNOFF PASS), at commit
+`04ec066` (tag `v1.0`).** Its release run built both levels from an empty build folder
+with `make -k -j2 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff` at commit
+`7cc653b`, and the top was resumed at its third ECO round at commit `02eeed3` for a
+clock ECO. The records are `runs/partition_outline.rst` and `runs/top_ports.rst`.
+
+Since release 1.0, main carries the work for release 1.1, which is not yet made: the
+partition's port budgets restated from the measured top, the port registers balanced in
+the top's clock-tree stage in place of the clock ECO, stand-alone hand-off constraints
+and Liberty views with supply pins, and the SLVT share of the whole unit. Development
+runs of these are recorded in `runs/runs.rst`. The RTL is frozen (design plan, RTL
+freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -31,63 +30,66 @@ partition (run S) is `runs/hiz_partition_route.png`, and the placed pictures are
 
 ## Targets and results
 
-Every figure is from the release run: the partition is run S rebuilt at commit
-`7cc653b`, the top is the same make run resumed at commit `02eeed3`, and the own
-checks ran on those final databases. Sign-off figures are from `signoff run --record`
-(`runs/signoff.csv`).
+Every figure is from the release 1.0 run (partition run S at commit `7cc653b`, top at
+commit `02eeed3`, own checks on those final databases) unless the row names another.
+Sign-off figures are from `signoff run --record` (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 at sign-off | partition +5.7 ps; top +28.8 ps | sign-offs of the release run |
-| Hold, every mode and corner | >= 0 | partition +10.0 ps at FF; top +5.8 ps at FF (func), +6.4 ps (shift) | same |
-| Flat timing, both levels | WNS >= 0 | passes: func SS setup +5.7 ps, hold +15.2 ps; FF setup +175.6 ps, hold +6.4 ps; boundary paths +39.4 ps setup, +21.3 ps hold at worst | `make flat-timing`, release run |
-| Throughput | 256 pixels tested per cycle | 256 | `signoff run` bench, release run |
-| Query latency | at most 11 cycles | 10 | same |
-| Mutants | 85% and 70% | the mutants check passes at both levels | sign-offs of the release run; `runs/function_checks.rst` |
-| Partition outline | at most 15,831 um2 | 136.674 x 115.83 um (15,831 um2), aspect 1.18 | run S |
-| Top outline | at most 170,553 um2, about 2:1 | 589.248 x 289.44 um (170,553 um2) | release run |
-| Partition size | about 21,000 cells planned | 40,878 at synthesis; breakdown in the design plan | run S |
-| Top own logic | about 16,000 cells planned | 14,636 at synthesis | release run |
-| Detailed routing | no violation | partition 0 after eight passes and after each ECO round; top 0 after seven passes and after the ECO reroute | release run |
-| Port skew, clock slew | port skew 50 ps, clock slew 60 ps at TT | partition port skew 36.5 ps, clock slew 48.6 ps; top port skew 48.9 ps (at FF, `u_raster_ingress.word[177]`), clock slew 51.4 ps | sign-offs of the release run |
-| Slew | 320 ps | no pin over at either level (electrical passes) | same |
-| Power, IR drop | (recorded); VDD 3%, VDD_SNS 2% | partition 16.552 mW, drop 0.56%; top 145.2 mW, drop 1.24% (VSS at the sensor); shared VDD drop 1.141% of 3%, VDD_SNS 0.111% | same; `make ir-share` |
-| DRC, LVS | clean | both pass: 0 DRC markers (top deck of 258 rules on 343 windows, partition GDS merged), LVS clean | same |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed); top PASS (29 passed) | same |
+| Core clock, func, SS 0.63 V 100 C | 1.0 GHz, setup met at sign-off | partition +5.7 ps; top +28.8 ps | sign-offs |
+| Scan shift | 200 MHz | partition and top setup met in shift at SS and FF (top +905.3 ps) | sign-offs |
+| Uncertainty | 30 ps setup, 10 ps hold | in every mode's constraints; sign-off's sdc check passes | sign-offs |
+| Hold, every mode and corner | met | partition +10.0 ps at FF; top +5.8 ps at FF | sign-offs |
+| Full scan, clock gating | every flop on a chain | 8 top chains of 4,321 or 4,322 flops through the partitions, 3,702 in the partition, flushed in simulation | `make scan-sim`, final targets check |
+| Input delay | 400 ps raster, 550 ps depth return | top constraints, met: the top's setup slack is positive on every input | top sign-off |
+| Output delay | 450 ps pixel, 500 ps alarm | top constraints, met in the same way | top sign-off |
+| Query latency | at most 11 cycles | 10 | sign-off bench |
+| Throughput | 256 pixels tested per cycle | 256 | sign-off bench |
+| Partition outline | one outline placed eight times, 53% utilization, aspect within 1.3:1, M1-M6 | 136.674 x 115.83 um, 53.1% utilization, aspect 1.18, M1 to M6 | partition final targets check |
+| Top outline | about 2:1, channels at most 12 um, signals up to M7 | 589.248 x 289.44 um, aspect 2.036, channels 10.206 um, signals up to M7 | top final targets check |
+| South edge | depth return, raster input, pixel output, west to east, bits ascending | in that order, bits ascending | top final targets check |
+| SLVT | at most 28% of cells | top's own cells 5.1% of 19,793; partition 16.3% of 43,640; unit (top and eight partitions) 15.7% of 368,913 | `make vt-share` on the release 1.0 netlists |
+| Sensor | 24 x 36 um black box, 4 um keep-out with no cells and no M1-M3 routing | placed in the band, no cell and no M1-M3 wire within 4 um, blockage and obstructions on M1-M3 | top final targets check |
+| Sensor interface | 100 ps setup, 20 ps hold; outputs 220 ps at SS, held 40 ps at FF; every mode at both corners | met in func and shift at SS and FF: least setup slack 680.7 ps, least hold slack 11.6 ps | `make sensor-timing` |
+| Sensor supply | own bump, kept apart from VDD, in LVS too | VDD_SNS reaches only the sensor and shares no shape with VDD; LVS clean | top final targets check, top sign-off |
+| IR drop | 3% on VDD, 2% on VDD_SNS, 2.5 mW per SRAM | VDD 1.141% over both levels; VDD_SNS 0.111% | `make ir-share` (estimate) |
+| Partition port budgets | met by both sides | the partition meets the 1.0 budgets; the top missed two of them (see Open items) | partition sign-off; `make budgets` |
+| Flat timing, both levels | met | func SS setup +5.7 ps, hold +15.2 ps; FF setup +175.6 ps, hold +6.4 ps | `make flat-timing` |
+| Port skew, clock slew | 50 ps at every corner; 60 ps at TT | partition 36.5 ps, 48.6 ps; top 48.9 ps at FF, 51.4 ps | sign-offs |
+| Slew | Liberty and constraints | no pin over at either level | sign-offs |
+| Mutants | 85% and 70% | passes at both levels | sign-offs |
+| Power | recorded | partition 16.552 mW, top 145.2 mW | sign-offs (estimate) |
+| DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed); top PASS (29 passed) | sign-offs |
 
-Power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on the
-partition's own power, so they are estimates.
+Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
+the partition's views, so they are estimates.
 
-## Release 1.0
+## Releases
 
-Tag `v1.0` marks the commit whose records give the sign-off above. The layouts were made
-at commit `02eeed3` (top) and `7cc653b` (partition), whose flow files the tagged commit
-keeps unchanged, except the `Makefile`'s ordering of the sensor check after flat timing.
-`make handoff HANDOFF_TOP_RUN=02eeed3 HANDOFF_PARTITION_RUN=7cc653b` builds the
-hand-off folder from those final databases (`doc/integration.rst`, Hand-off views).
-Nothing built is committed, so the folder must be rebuilt with `make signoff` from the
-tag, which takes about four hours at 8 threads on a 15-core machine.
+| Release | Commit | Tag | Layouts made at |
+|---|---|---|---|
+| 1.0 | `04ec066` | `v1.0` | partition `7cc653b`, top `02eeed3` |
+
+A tag does not travel with every copy of the repository, so each release is named by its
+commit. The layouts of release 1.0 were made at the commits in the table, whose flow
+files `04ec066` keeps unchanged except the `Makefile`'s ordering of the sensor check
+after flat timing. `make handoff HANDOFF_TOP_RUN=02eeed3 HANDOFF_PARTITION_RUN=7cc653b`
+builds the hand-off folder from those final databases (`doc/integration.rst`, Hand-off
+views). Nothing built is committed, so the folder must be rebuilt with `make signoff`
+from the release commit, which takes about four hours at 8 threads on a 15-core
+machine.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off
 tool's lock, design, bench, coverage and mutant checks, places the partition and checks
-its constraints and floorplan targets, and runs the early sign-off checks on both
-levels, and checks the top's floorplan targets. It ends with a line `N passed,
-N failed`. A clean clone of commit ebc18c4 ran it with an empty home folder,
-`THREADS=1 SIGNOFF_JOBS=1` and two 7-thread routing runs beside it, and gave 11 passed,
-0 failed in 44.0 minutes; commit 38b4b4a with `THREADS=2 SIGNOFF_JOBS=2` took 24.7
-minutes and commit 908ddcb with `THREADS=4 SIGNOFF_JOBS=4` took 17.3
-minutes. With the defaults (8 threads and 6 sign-off jobs) on an idle machine it took
-19.6 minutes at commit a45a5fa, a clean clone of commit 0ba8068 with an empty home
-folder gave 11 passed, 0 failed in about 11 minutes, and a clean clone of commit
-326a648 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3`, beside two routing
-runs, gave 11 passed, 0 failed in 15.5 minutes. A clean clone of commit 68b8b36 with an
-empty home folder and the defaults gave 11 passed, 0 failed in 11.0 minutes. A clean clone of
-commit e7ecbb2 with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside an
-8-thread routing run on a slower machine, gave 11 passed, 0 failed in 26.4 minutes. A
-clean clone of commit 6b1713f with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`,
-beside the top's 5-job sign-off, gave 11 passed, 0 failed in 23.1 minutes.
+its constraints and floorplan targets, runs the early sign-off checks on both levels,
+checks the top's floorplan targets and shows the SLVT share check failing on a bad
+input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
+commit `6b1713f` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside the
+top's 5-job sign-off, gave 11 passed, 0 failed in 23.1 minutes; the earlier figures
+are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
@@ -97,7 +99,9 @@ beside the top's 5-job sign-off, gave 11 passed, 0 failed in 23.1 minutes.
 | `make signoff` | both levels from the committed files to GDS, `signoff run` at each, then the project's own checks (hours; outside CI) |
 | `make scan-sim`, `make reset-sim` | scan flush through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make sensor-timing`, `make ir-share` | flat timing of both levels, the sensor interface in every mode and corner, and the shared IR drop |
-| `make budgets` | the top's side of every partition boundary path at SS, against the partition's port budgets |
+| `make budgets` | the top's side of every partition boundary path, in both modes at SS and FF, against the budgets in the partition's constraints; fails any budget that does not cover the top |
+| `make vt-share` | the SLVT share of the top's own cells, the partition and the whole unit |
+| `make handoff` | the hand-off views with their manifest (`doc/integration.rst`, Hand-off views) |
 | `make model` | the Murphi models of the protocol and of the partition pipeline (outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `make ci` | the CI checks |
@@ -129,20 +133,18 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- The top's side of the partition port budgets, measured on the routed and extracted
-  top of the release run (`make budgets BUDGET_ODB=build/hiz/6_final.odb
-  BUDGET_SPEF=build/hiz/6_final.spef`), is within every budget but two. The verdict
-  outputs need 22.1 ps of hold after the partition's mean clock at the top
-  (`u_partition_2/verdict_code[1]`) against the partition's 0 ps minimum output delay;
-  the top's own hold slack at that pin is +75.8 ps and flat timing passes. `scan_out`
-  is captured by a lockup latch, so its 760.4 ps counts against the latch's opening
-  edge; against the closing edge it is 281.5 ps, inside the 500 ps budget. `rst_n`
-  arrives 357.0 ps after the mean against its 360 ps budget. The partition SDC's
-  budgets were not changed to these measurements.
-- The port skew limit at the top is met by a clock ECO after routing, not by the clock
-  tree stage, which balances the gated branches on their mean and not on their port
-  registers. Its margin is 1.1 ps at FF (`u_raster_ingress.word[177]`, 48.9 ps late
-  of the mean), and `flow/hiz/clock_eco.tcl` checks the cells it swaps by name and
-  outline but times nothing itself.
+- Release 1.1 is not yet made. The changes since release 1.0 (new partition budgets,
+  port registers balanced in the clock-tree stage, the clock trim, the hand-off views)
+  were built only in development runs, and the targets above are release 1.0's.
+- At release 1.0 the top's side of the partition budgets missed two of them on paper:
+  the verdict outputs needed 22.1 ps of hold after the partition's mean clock against a
+  0 ps minimum, and at FF the top changed `query_we` 1.7 ps before the mean against a 20
+  ps minimum. Main restates the budgets (floorplan chapter, Port budgets); the partition
+  is signed off against them only in a development run.
+- At release 1.0 the port skew limit at the top was met by a clock ECO after routing,
+  with 1.1 ps to spare at FF. Main balances the port registers in the clock-tree stage
+  and trims them after routing; the design review (port registers in the clock-tree
+  stage) lists what is still open, and the 40 ps bar has not yet been shown in a
+  sign-off.
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
