@@ -657,3 +657,46 @@ SS +1,496.5 ps, FF +1,964.7 ps. Its ``signoff run --record`` (5 jobs, 1,049 s fo
 slowest check, mutants) ended ``SIGNOFF PASS hiz_partition: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record``, and ``--record`` left the
 partition's rows of ``runs/signoff.csv`` unchanged, byte for byte.
+
+Run T: the restated port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets were restated from the routed release 1.0 top at SS and FF
+(floorplan chapter, Port budgets): the query inputs' minimum delay from 20 to -20 ps,
+the depths' and ``scan_in``'s from 20 to 0 ps, ``rst_n``'s maximum from 360 to 370 ps,
+the verdict outputs' minimum from 0 to -40 ps, and ``scan_in``'s shift budget from 2,500
+to 2,650 ps. Run T resumed run S's synthesis and floorplan at commit ``146c8d2`` (8
+threads) and built the rest with the new constraints, in a build folder of its own.
+It is a development run: the release run must rebuild it from an empty folder.
+
+========================  ==========================================================
+Stage                     Result
+========================  ==========================================================
+placement                 +1.1 ps, hold -9.8 ps (209 s)
+clock tree                +1.8 ps, hold -1.5 ps (123 s)
+global route              +24.3 ps, hold +10.1 ps, no overflow, 546,656 um (1,071 s)
+detailed route            23,612, 8,645, 8,543, 784, 112, 36, 9, 9, 0 (2,044 s)
+ECO round 1               -35.6 ps, hold -0.9 ps, 35 slew misses before; 8,600 to 0
+                          markers in eight passes (1,563 s)
+ECO round 2               +2.3 ps, 7 slew misses before; 216 to 0 in six passes
+                          (946 s)
+ECO round 3               +2.5 ps, hold +6.2 ps, passed on unchanged
+final, func               SS +2.5 ps, hold +26.7 ps; FF +162.1 ps, hold +9.9 ps
+final, shift              SS +1,431.3 ps; FF +1,847.3 ps, hold +9.9 ps
+========================  ==========================================================
+
+Its ``signoff run`` (4 jobs, in the run's own folder, 1,235 s for the slowest check,
+mutants) ended ``SIGNOFF PASS hiz_partition: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``:
+
+.. code-block:: text
+
+   setup/func/SS    0.002535 ns, u_table.g_entry[20].u_entry.word[9] to u_pipeline.s1_pending[24]
+   hold/func/FF     0.009888 ns
+   output_hold/func/SS  0.085705 ns, u_pipeline.verdict_code[1] to verdict_code[1]
+   port_skew/func/SS    0.03311 ns, 0 of 513 port registers over
+   clock slew 45.968 ps, power 16.575 mW, IR drop 0.64%, 0 DRC, 470,585 um of wire
+
+The setup margin fell from run S's 5.7 ps to 2.5 ps. The verdict outputs now hold 85.7 ps
+past the budget at SS, and the partition's own slack from ``rst_n`` is +90.1 ps against
+the 370 ps budget (a probe on run T's final database).

@@ -476,6 +476,17 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after seven passes, and after the ECO round
      - 
      - ``top_ports.rst``
+   * - partition T, the restated port budgets (development run)
+     - ``146c8d2``
+     - partition
+     - final, views, ``signoff run`` (SIGNOFF PASS)
+     - +2.5 (extracted)
+     - 0
+     - 9.9 (FF)
+     - 0
+     - 0 after nine passes, and after each ECO round
+     - 5,430.5
+     - ``partition_outline.rst``
 
 CI runs
 -------
