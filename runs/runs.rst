@@ -491,8 +491,9 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
 CI runs
 -------
 
-Each row is one run of ``make ci`` (through ``.ci/run``) whose figure the README once
-gave. Every run ended 11 passed, 0 failed.
+Each row is one run of ``make ci`` (through ``.ci/run``) whose figure the README
+gave. Every run ended with no step failed: 11 passed up to ``6b1713f``, and 12 once the
+SLVT share check joined.
 
 ==============  ==============================================  ================
 Commit          Setting                                         Time (minutes)
@@ -514,4 +515,7 @@ Commit          Setting                                         Time (minutes)
 ``6b1713f``     clean clone, empty home folder, ``THREADS=4     23.1
                 SIGNOFF_JOBS=2``, the top's 5-job sign-off
                 beside it
+``1d420b1``     clean clone, empty home folder, ``THREADS=4     22.9
+                SIGNOFF_JOBS=2``, an 8-thread detailed
+                routing run of the top beside it
 ==============  ==============================================  ================

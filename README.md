@@ -87,9 +87,9 @@ tool's lock, design, bench, coverage and mutant checks, places the partition and
 its constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `6b1713f` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside the
-top's 5-job sign-off, gave 11 passed, 0 failed in 23.1 minutes; the earlier figures
-are in the run table (`runs/runs.rst`).
+commit `1d420b1` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside an
+8-thread detailed routing run of the top, gave 12 passed, 0 failed in 22.9 minutes; the
+earlier figures are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
