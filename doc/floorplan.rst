@@ -525,36 +525,25 @@ must be built first, into ``build/hiz_partition/views``.
 Results
 ~~~~~~~
 
-The recorded run is ``make top-place THREADS=8`` at commit ``6f7b78e``, with the
-partition's abstract and timing views written from its placed database (before its
-clock tree), so every timing figure here is an estimate. Timing is at SS with ideal
+The figures are those of the release 1.0 run's top (``make signoff`` from an empty
+build folder at commit ``7cc653b``, on partition run S's views; the final targets check
+on its routed database at commit ``02eeed3``). Timing at placement is at SS with ideal
 clocks, 5% derates and the 30 ps uncertainty.
 
 ========================================  ==============================================
 Figure                                    Value
 ========================================  ==============================================
-Top cells after synthesis                 13,288, partitions and sensor as black boxes
-Top cells after placement and repair      15,216 (2,612 um2, 11.0% SLVT), and taps
-                                          of 352.7 um2
-Die                                       596.16 x 298.08 um, aspect 2.00
-Channels                                  9.288 um
-``func`` at SS after repair               WNS +5.5 ps, TNS 0, hold +11.2 ps (ideal
-                                          clocks)
-``shift`` at SS                           WNS +721.2 ps
-Run time                                  synthesis 23 s, floorplan and grid 89 s,
-                                          placement and repair 279 s, checks 222 s
+Top cells after synthesis                 14,636, partitions and sensor as black boxes
+Top cells after placement and repair      16,739 (2,938.5 um2, 5.8% SLVT), and taps of
+                                          76.2 um2
+Top's own cells, routed                   19,793 without fill, 5.1% SLVT
+Die                                       589.248 x 289.44 um, aspect 2.036
+Channels                                  10.206 um
+``func`` at SS after placement            WNS +12.4 ps, TNS 0, hold +38.5 ps
+``shift`` at SS after placement           WNS +851.2 ps
+Run time                                  synthesis 15 s, placement 129 s
 ========================================  ==============================================
 
-The worst ``func`` paths after repair were:
-
-====================================  ==========================================  =======  =====
-Start                                 End                                         Arrival  Slack
-====================================  ==========================================  =======  =====
-``pixel_ready``                       ``u_output_queue.filled[1]``                931.4    5.5
-``pixel_ready``                       ``u_output_queue.filled[3]``                933.1    8.4
-``u_reset.partition_rst_n[0]``        ``u_partition_7/rst_n``                     328.1    11.5
-====================================  ==========================================  =======  =====
-
-Synthesis merges the eight partition reset registers into one, which drives all eight
-partitions across the die. The path still meets timing with 11.5 ps, and the clock
-tree will move it.
+The worst ``func`` paths after placement ran from the output queue's send pointer
+copies to ``pixel_data`` (``send_copy[3]`` to ``pixel_data[108]``, +12.4 ps). The
+release run's routed figures are in the top's run record and in the README.
