@@ -72,9 +72,10 @@ set_output_delay {*}$outside -max 500 [get_ports {hold busy}]
 set_output_delay {*}$outside -min 0 [get_ports {hold busy}]
 
 # Reset
-# rst_n is the top's synchronized reset, driven from a register like data;
-# the top needs 357.0 ps before the pin (SS).
-set_input_delay {*}$outside -max 370 [get_ports rst_n]
+# rst_n is the top's synchronized reset, driven from one register to all
+# eight partitions; the top needed 357.0 ps before the pin on the routed 1.0
+# top and 377.9 ps on trial 11's, whose reset register is clocked later (SS).
+set_input_delay {*}$outside -max 390 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Scan ports

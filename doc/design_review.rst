@@ -681,3 +681,14 @@ next build of the top.
      - minor
      - Not taken: the trim writes the round's database, so it belongs to its stamp.
      - none
+   * - P8
+     - Found by trial 11, the covering run: the tree builder hung
+       ``u_raster_ingress.skid_word[32]`` straight on a level-1 buffer of its gate, 60
+       um away, and sign-off read 66.5 ps of clock slew at TT there (at most 60).
+       Release 1.0's tree had it on a leaf.
+     - major
+     - Move a register that hangs on an inner clock net more than 20 um from its
+       buffer to the nearest leaf of its gate. Taken; on trial 11's placement the
+       clock-tree stage moved it and two others, and left the port registers and
+       the stage's timing as they were.
+     - next top build

@@ -195,7 +195,7 @@ update address    setup  434.8      289.6      460     460     ``u_partition_7/u
 and depths
 update address    hold   34.1       11.3       20      0       ``u_partition_1/update_zmin[6]``
 and depths
-``rst_n``         setup  357.0      241.6      360     370     ``u_partition_3/rst_n``
+``rst_n``         setup  357.0      241.6      360     390     ``u_partition_3/rst_n``
 ``scan_in``       setup  350.2      293.3      380     380     ``u_partition_2/scan_in``
 ``scan_in``       hold   39.1       19.8       20      0       ``u_partition_5/scan_in`` (FF)
 verdict           setup  187.9      144.5      500     500     ``u_partition_3/verdict_code[1]``
@@ -205,7 +205,9 @@ status            setup  394.6      279.4      500     500     ``u_partition_3/h
 ``scan_out``      setup  288.7      180.3      500     500     ``u_partition_0/scan_out``
 ================  =====  =========  =========  ======  ======  ==================================
 
-The groups that the table leaves out had at least 20 ps to spare on both sides. At FF
+The ``rst_n`` budget was raised from 370 to 390 ps after trial 11 of the top, whose
+reset register is clocked later and needed 377.9 ps at SS. The groups that the table
+leaves out had at least 20 ps to spare on both sides. At FF
 the top changes ``query_we`` 1.7 ps before the partition's mean and the depths 11.3
 ps after it, which the old 20 ps minimum did not cover, and the verdict outputs need
 the partition's data held 22.1 ps after the mean at SS. The old ``rst_n`` budget
@@ -214,7 +216,7 @@ its wire to the partition pin reach 2,628.3 ps at SS, so the partition's shift b
 for ``scan_in`` is 2,650 ps, and the shift mode takes the functional minimum delays.
 Against the latch's opening edge ``scan_out`` would need 760.4 ps.
 
-The new budgets leave the partition 610 ps for ``update_valid``, 600 ps for ``rst_n``
+The new budgets leave the partition 610 ps for ``update_valid``, 580 ps for ``rst_n``
 and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
 ``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin. The
 partition must hold the verdict outputs 40 ps after its mean clock and tolerate query

@@ -239,7 +239,9 @@ branch is fed higher only where the new wire is no longer than 80 um or than the
 to the stage it bypasses, so that the clock repair puts no buffer in it, and never
 from above a trunk buffer, whose taps the later balancing delays by name. The partitions
 are then balanced to the top's registers again, since the port registers move the
-top's mean. The global-route stage reports the port registers' offsets
+top's mean. Last, a register that the tree builder hung straight on an inner buffer's
+net more than 20 um from that buffer moves to the nearest leaf of its gate, to keep
+its clock slew in the limit. The global-route stage reports the port registers' offsets
 (``reports/grt_port_registers_before.txt`` and ``grt_port_registers.txt``) but moves
 none: delay buffers and threshold-voltage swaps put in on the global routes stopped the
 repair after them with EST-0104 in three trials, as the branch balancing had in trial

@@ -186,7 +186,7 @@ Ports                                       Input max   Input min   Note
 ``update_valid``                            360         20
 ``update_addr``, ``update_zmin``,           460         0
 ``update_zmax``
-``rst_n``                                   370         20
+``rst_n``                                   390         20
 ``scan_en``, ``scan_in``                    380         0           2,650 in shift
 ==========================================  ==========  ==========  ==================
 

@@ -77,7 +77,7 @@ load_ff = 4
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.02, 0.37]
+input_ns = [0.02, 0.39]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

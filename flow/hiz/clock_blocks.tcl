@@ -421,6 +421,82 @@ proc clock_blocks {} {
     set ::clock_delay_tag ports_
     balance_top_and_partitions $partition_buffers
     set ::clock_delay_tag ""
+    hang_stray_registers
+}
+
+# Move registers off the tree's inner nets onto the nearest leaf of their gate
+# The tree builder can hang a register straight on an inner buffer's net: in
+# trial 11 of the top, u_raster_ingress.skid_word[32] sat 60 um from a level-1
+# buffer of its gate and saw 66.5 ps of clock slew at TT at sign-off (at most
+# 60). A register more than the reach from its driver, on a net that also
+# drives buffers, moves to the leaf of the same gate whose buffer is nearest.
+set stray_reach 20.0
+proc hang_stray_registers {} {
+    global stray_reach
+    set design [ord::get_db_block]
+    set reach [expr {round($stray_reach * [$design getDbUnitsPerMicron])}]
+    set leaves [dict create]
+    foreach buffer [block_instances BUF*] {
+        set net [[$buffer findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [clocks_block $net]} {
+            continue
+        }
+        set all_registers 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set all_registers 0
+                break
+            }
+        }
+        if {$all_registers} {
+            dict lappend leaves [clock_domain $net] $buffer
+        }
+    }
+    set moved 0
+    foreach register [block_instances SDFH*] {
+        set iterm [$register findITerm CLK]
+        set net [$iterm getNet]
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set inner 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+                set inner 1
+                break
+            }
+        }
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {!$inner || abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
+            continue
+        }
+        set domain [clock_domain $net]
+        if {![dict exists $leaves $domain]} {
+            continue
+        }
+        set best ""
+        set best_distance Inf
+        foreach buffer [dict get $leaves $domain] {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        if {$best eq "" || $best_distance >= abs($driver_x - $x) + abs($driver_y - $y)} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        puts [format "clock: %s moved from %s to %s, %.1f um away" [$register getName] [$driver getName] [$best getName] \
+            [expr {$best_distance / double([$design getDbUnitsPerMicron])}]]
+        incr moved
+    }
+    puts "clock: $moved registers moved off inner clock nets"
+    estimate_parasitics $::clock_estimate
 }
 
 # Delay the top's registers below each tap to the partitions' registers, or
