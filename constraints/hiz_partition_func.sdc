@@ -57,13 +57,14 @@ set_output_delay {*}$outside -min -40 $verdict_outputs
 # Update interface
 # The top needs 338.5 ps before update_valid, 434.8 ps before the address
 # and depths, and 668.1 ps after update_ready, which reaches the depth
-# channels' credit registers at the west end of the band (SS). The depths
-# change as early as 11.3 ps after the mean at FF.
+# channels' credit registers at the west end of the band (SS). At FF the
+# depths change as early as 11.3 ps after the mean on the routed 1.0 top and
+# 0.6 ps before it on trial 11's, and update_valid 25.7 ps after it.
 set update_data [get_ports {update_addr* update_zmin* update_zmax*}]
 set_input_delay {*}$outside -max 360 [get_ports update_valid]
-set_input_delay {*}$outside -min 20 [get_ports update_valid]
+set_input_delay {*}$outside -min 10 [get_ports update_valid]
 set_input_delay {*}$outside -max 460 $update_data
-set_input_delay {*}$outside -min 0 $update_data
+set_input_delay {*}$outside -min -20 $update_data
 set_output_delay {*}$outside -max 730 [get_ports update_ready]
 set_output_delay {*}$outside -min 0 [get_ports update_ready]
 
@@ -82,9 +83,10 @@ set_input_delay {*}$outside -min 20 [get_ports rst_n]
 # The chain still loads scan_in and drives scan_out in this mode. scan_en
 # gets a budget although it is held here, so that a session that frees it
 # times its tree. The top needs 350.2 ps before scan_in (SS), and changes it
-# as early as 19.8 ps after the mean (FF).
+# as early as 19.8 ps after the mean on the routed 1.0 top and 5.0 ps after it
+# on trial 11's (FF).
 set_input_delay {*}$outside -max 380 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_en scan_in}]
 # The top captures scan_out in a lockup latch that is open while the clock is
 # low, so the edge that closes the capture is the rising edge one period
 # after the launch, the edge that this output delay counts from. The top

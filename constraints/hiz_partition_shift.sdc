@@ -36,7 +36,7 @@ set outside [at_mean_arrival clk]
 # (SS, release 1.0). The minimum delays are the functional mode's, since the
 # top's registers change the pins as early in both modes.
 set_input_delay {*}$outside -max 2650 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 2500 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
@@ -49,9 +49,11 @@ set_input_delay {*}$outside -max 2500 $query_inputs
 set_input_delay {*}$outside -min -20 $query_inputs
 set update_data [get_ports {update_addr* update_zmin* update_zmax*}]
 set_input_delay {*}$outside -max 2500 $update_data
-set_input_delay {*}$outside -min 0 $update_data
-set_input_delay {*}$outside -max 2500 [get_ports {update_valid rst_n}]
-set_input_delay {*}$outside -min 20 [get_ports {update_valid rst_n}]
+set_input_delay {*}$outside -min -20 $update_data
+set_input_delay {*}$outside -max 2500 [get_ports update_valid]
+set_input_delay {*}$outside -min 10 [get_ports update_valid]
+set_input_delay {*}$outside -max 2500 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 set verdict_outputs [get_ports {verdict_*}]
 set_output_delay {*}$outside -max 2500 $verdict_outputs
 set_output_delay {*}$outside -min -40 $verdict_outputs

@@ -191,13 +191,14 @@ Group             Side   Top, SS    Top, FF    Old     New     Worst pin (SS)
 query             setup  202.1      91.0       300     300     ``u_partition_1/query_op``
 query             hold   20.2       -1.7       20      -20     ``u_partition_6/query_we``
 update_valid      setup  338.5      198.0      360     360     ``u_partition_4/update_valid``
+update_valid      hold   70.3       32.7       20      10      ``u_partition_1/update_valid``
 update address    setup  434.8      289.6      460     460     ``u_partition_7/update_zmax[11]``
 and depths
-update address    hold   34.1       11.3       20      0       ``u_partition_1/update_zmin[6]``
+update address    hold   34.1       11.3       20      -20     ``u_partition_1/update_zmin[6]``
 and depths
 ``rst_n``         setup  357.0      241.6      360     390     ``u_partition_3/rst_n``
 ``scan_in``       setup  350.2      293.3      380     380     ``u_partition_2/scan_in``
-``scan_in``       hold   39.1       19.8       20      0       ``u_partition_5/scan_in`` (FF)
+``scan_in``       hold   39.1       19.8       20      -10     ``u_partition_5/scan_in`` (FF)
 verdict           setup  187.9      144.5      500     500     ``u_partition_3/verdict_code[1]``
 verdict           hold   22.1       14.8       0       40      ``u_partition_2/verdict_code[1]``
 update_ready      setup  668.1      424.1      730     730     ``u_partition_3/update_ready``
@@ -205,9 +206,13 @@ status            setup  394.6      279.4      500     500     ``u_partition_3/h
 ``scan_out``      setup  288.7      180.3      500     500     ``u_partition_0/scan_out``
 ================  =====  =========  =========  ======  ======  ==================================
 
-The ``rst_n`` budget was raised from 370 to 390 ps after trial 11 of the top, whose
-reset register is clocked later and needed 377.9 ps at SS. The groups that the table
-leaves out had at least 20 ps to spare on both sides. At FF
+Four budgets were changed again after trial 11 of the top, built with the new clock
+stage on partition run T's views, which missed them at its final database: its reset
+register is clocked later and needed 377.9 ps before ``rst_n`` at SS (budget 370, now
+390), and at FF it changed the depths 0.6 ps before the mean (budget 0, now -20),
+``update_valid`` 25.7 ps after it (budget 20, now 10) and ``scan_in`` 5.0 ps after it
+(budget 0, now -10). The groups that the table leaves out had at least 20 ps to spare on
+both sides. At FF
 the top changes ``query_we`` 1.7 ps before the partition's mean and the depths 11.3
 ps after it, which the old 20 ps minimum did not cover, and the verdict outputs need
 the partition's data held 22.1 ps after the mean at SS. The old ``rst_n`` budget
@@ -220,7 +225,7 @@ The new budgets leave the partition 610 ps for ``update_valid``, 580 ps for ``rs
 and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
 ``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin. The
 partition must hold the verdict outputs 40 ps after its mean clock and tolerate query
-inputs that change 20 ps before it.
+inputs and depths that change 20 ps before it.
 
 Top level
 ---------

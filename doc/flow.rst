@@ -333,7 +333,8 @@ clock slew at SS stays within 60 ps, the TT limit, since no session here loads T
 The script times its own result: it keeps the database as the ECO round wrote it,
 and says why in its summary, when setup at SS or FF is missed after the swaps and was
 not before, when hold falls below the repair's 10 ps margin and below what it was, or
-when the port registers end further from the mean. It writes
+when the worst port register ends more than 0.5 ps further from the mean. Each swap
+is also undone when it takes hold below that floor. It writes
 ``reports/trim_summary.txt`` and the port registers' offsets before and after
 (``trim_port_registers_before.txt``, ``trim_port_registers.txt``). The script and
 ``clock_blocks.tcl`` are part of the third round's stamp, and the partition has

@@ -176,18 +176,18 @@ Partition port budgets
 
 You receive the partition as a hardened block with its own constraints. Its port
 budgets count from the partition's own mean clock arrival, and the top meets each of
-them in both modes at SS and FF (``make budgets`` on the routed top). In ps:
+them in both modes at SS and FF (``make budgets``). In ps:
 
 ==========================================  ==========  ==========  ==================
 Ports                                       Input max   Input min   Note
 ==========================================  ==========  ==========  ==================
 ``query_*``                                 300         -20         changes 20 ps
                                                                     before the mean
-``update_valid``                            360         20
-``update_addr``, ``update_zmin``,           460         0
+``update_valid``                            360         10
+``update_addr``, ``update_zmin``,           460         -20
 ``update_zmax``
 ``rst_n``                                   390         20
-``scan_en``, ``scan_in``                    380         0           2,650 in shift
+``scan_en``, ``scan_in``                    380         -10         2,650 in shift
 ==========================================  ==========  ==========  ==================
 
 ==========================================  ==========  ==========  ==================

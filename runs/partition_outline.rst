@@ -700,3 +700,7 @@ antenna, rebuilt, levels, faults``:
 The setup margin fell from run S's 5.7 ps to 2.5 ps. The verdict outputs now hold 85.7 ps
 past the budget at SS, and the partition's own slack from ``rst_n`` is +90.1 ps against
 the 370 ps budget (a probe on run T's final database).
+
+After trial 11 of the top, four budgets were changed again (``rst_n`` 390 ps, the depths'
+minimum -20 ps, ``update_valid``'s 10 ps and ``scan_in``'s -10 ps). Run T was not rebuilt
+with them.

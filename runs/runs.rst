@@ -487,6 +487,17 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after nine passes, and after each ECO round
      - 5,430.5
      - ``partition_outline.rst``
+   * - top trial 11, port registers in the clock-tree stage (development run)
+     - ``68340f4``
+     - top
+     - final, sign-off's clocks, slack and electrical
+     - +16.5 (sign-off)
+     - 0
+     - 8.9 (func, FF)
+     - 0
+     - 0 after eight passes, and after each ECO round
+     - 
+     - ``top_ports.rst``
 
 CI runs
 -------

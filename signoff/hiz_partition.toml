@@ -45,7 +45,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_valid"
 modes = ["func"]
-input_ns = [0.02, 0.36]
+input_ns = [0.01, 0.36]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -53,7 +53,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_addr*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [-0.02, 0.46]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -61,7 +61,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_zmin*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [-0.02, 0.46]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -69,7 +69,7 @@ load_ff = 4
 [[timing.port]]
 name = "update_zmax*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [-0.02, 0.46]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -85,7 +85,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [-0.01, 0.38]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -93,7 +93,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [-0.01, 0.38]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
