@@ -133,18 +133,20 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Release 1.1 is not yet made. The changes since release 1.0 (new partition budgets,
-  port registers balanced in the clock-tree stage, the clock trim, the hand-off views)
-  were built only in development runs, and the targets above are release 1.0's.
-- At release 1.0 the top's side of the partition budgets missed two of them on paper:
-  the verdict outputs needed 22.1 ps of hold after the partition's mean clock against a
-  0 ps minimum, and at FF the top changed `query_we` 1.7 ps before the mean against a 20
-  ps minimum. Main restates the budgets (floorplan chapter, Port budgets); the partition
-  is signed off against them only in a development run.
-- At release 1.0 the port skew limit at the top was met by a clock ECO after routing,
-  with 1.1 ps to spare at FF. Main balances the port registers in the clock-tree stage
-  and trims them after routing; the design review (port registers in the clock-tree
-  stage) lists what is still open, and the 40 ps bar has not yet been shown in a
-  sign-off.
+- Release 1.1 is not yet made. The changes since release 1.0 were built only in
+  development runs, and the targets above are release 1.0's. Partition run T (commit
+  `146c8d2`, the first restated budgets) ended `SIGNOFF PASS hiz_partition: 29 passed`
+  with +2.5 ps of setup. Top trial 11 (commit `68340f4`, on run T's views) gave port
+  skew of 37.5, 29.6 and 24.9 ps at SS, TT and FF in sign-off's clocks check, within
+  the 40 ps bar (`runs/top_ports.rst`).
+- Trial 11's clocks check failed on clock slew: one register hung on an inner clock net
+  saw 66.5 ps at TT (at most 60). The clock-tree stage now moves such registers to a
+  leaf (design review P8); no routed run has shown the fix yet.
+- Trial 11's routed top missed two partition budgets (`rst_n` setup by 7.9 ps, the
+  depths' hold at FF by 0.6 ps). The budgets were restated from it, and then every
+  group was within its budget on that top; the partition has not been rebuilt with
+  them.
+- The clock trim after routing was refused on trial 11 (the worst leaf could not be
+  swapped without taking hold below its floor); it has not yet been kept in a routed run.
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
