@@ -529,4 +529,7 @@ Commit          Setting                                         Time (minutes)
 ``1d420b1``     clean clone, empty home folder, ``THREADS=4     22.9
                 SIGNOFF_JOBS=2``, an 8-thread detailed
                 routing run of the top beside it
+``6e0dc50``     clean clone, empty home folder, ``THREADS=4     23.7
+                SIGNOFF_JOBS=2``, an 8-job sign-off of the
+                top beside it
 ==============  ==============================================  ================
