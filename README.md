@@ -139,8 +139,9 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   with +2.5 ps of setup. Top trial 11 (commit `68340f4`, on run T's views) gave port
   skew of 37.5, 29.6 and 24.9 ps at SS, TT and FF in sign-off's clocks check, within
   the 40 ps bar (`runs/top_ports.rst`).
-- Trial 11's clocks check failed on clock slew: one register hung on an inner clock net
-  saw 66.5 ps at TT (at most 60). The clock-tree stage now moves such registers to a
+- Trial 11's whole sign-off ended `SIGNOFF FAIL hiz: 29 passed; failed: clocks`, on
+  clock slew alone: one register hung on an inner clock net saw 66.5 ps at TT (at most
+  60). The clock-tree stage now moves such registers to a
   leaf (design review P8); no routed run has shown the fix yet.
 - Trial 11's routed top missed two partition budgets (`rst_n` setup by 7.9 ps, the
   depths' hold at FF by 0.6 ps). The budgets were restated from it, and then every
