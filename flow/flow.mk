@@ -83,8 +83,16 @@ $$($(1)_DIR)/stamps/eco2: $$($(1)_DIR)/5_3_eco.odb FORCE
 $$($(1)_DIR)/stamps/eco3: $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) $$(wildcard flow/$(1)/clock_trim.tcl) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_blocks.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_5_eco.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/5_5_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
+# A block with flow/<block>/eco_hold.tcl gets a hold ECO on its trimmed
+# database, routing only the nets that it changes, and the final stage reads
+# its result
+$(1)_FINAL_FROM := $$(if $$(wildcard flow/$(1)/eco_hold.tcl),5_6_eco,5_5_eco)
+
+$$($(1)_DIR)/stamps/eco_hold: $$($(1)_DIR)/5_5_eco.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_5_eco.odb $$($(1)_DIR)/5_5_eco.spef $(FLOW_LIB) flow/lib/finish_kit.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) $$(wildcard flow/$(1)/eco_hold.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/$$($(1)_FINAL_FROM).odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
 
 $$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$(VIEWS_FROM).odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/$(VIEWS_FROM).odb $$(wildcard $$($(1)_DIR)/$(VIEWS_FROM).spef) $(FLOW_LIB) flow/lib/views.tcl $$($(1)_SETUP) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
@@ -142,8 +150,12 @@ $$($(1)_DIR)/5_5_eco.odb: $$($(1)_DIR)/stamps/eco3
 	$$(if $$(wildcard flow/$(1)/clock_trim.tcl),$$(call run_openroad,flow/$(1)/clock_trim.tcl,$(1),5_5_clock_trim))
 	$$(if $$(wildcard flow/$(1)/clock_trim.tcl),@cat $$($(1)_DIR)/reports/trim_summary.txt)
 
+$$($(1)_DIR)/5_6_eco.odb: $$($(1)_DIR)/stamps/eco_hold
+	$$(call run_openroad,flow/$(1)/eco_hold.tcl,$(1),5_6_eco)
+	@cat $$($(1)_DIR)/reports/eco_hold_summary.txt
+
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
-	$$(call run_openroad,flow/lib/final.tcl,$(1),6_final)
+	$$(call run_openroad,flow/lib/final.tcl,$(1),6_final,FLOW_FINAL_SOURCE=$$($(1)_FINAL_FROM))
 	@echo "run: GDS for $(1), log in $$($(1)_DIR)/6_gds.log"
 	@$(PYTHON_EXE) scripts/gds.py $(1) $$($(1)_DIR) $$($(1)_GDS) > $$($(1)_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $$($(1)_DIR)/6_gds.log; echo "run: GDS failed"; exit 1; }

@@ -6,7 +6,10 @@ source flow/lib/common.tcl
 source flow/lib/finish_kit.tcl
 source flow/$block/clock.tcl
 
-read_db $build_dir/5_5_eco.odb
+# The last ECO stage's database: 5_5_eco, or 5_6_eco where the block has a
+# hold ECO (flow/<block>/eco_hold.tcl)
+set final_source [expr {[info exists ::env(FLOW_FINAL_SOURCE)] ? $::env(FLOW_FINAL_SOURCE) : "5_5_eco"}]
+read_db $build_dir/$final_source.odb
 global_connect
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
