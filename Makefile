@@ -15,7 +15,7 @@ include flow/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-.PHONY: all ci signoff signoff-partition signoff-top own-checks
+.PHONY: all ci signoff signoff-partition signoff-top release-check own-checks
 
 all: partition-final partition-views top-final
 
@@ -26,7 +26,11 @@ ci:
 # level, then the project's own checks. Each run keeps its own folder. The
 # own checks read the final files without depending on them, so they start
 # only after the top's sign-off, also under make -j.
-# SIGNOFF_FLAGS can add --record (to write runs/signoff.csv) or --release.
+# SIGNOFF_FLAGS can add --record (to write runs/signoff.csv). The command
+# refuses --record and --release in one run ("CI and releases compare figures
+# with the record; write it in a run of your own"), so the release bars have a
+# target of their own, run after a --record run of the same build, each level
+# in a folder of its own.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: signoff-top
@@ -37,6 +41,10 @@ signoff-partition: partition-final partition-views
 
 signoff-top: top-final signoff-partition
 	signoff run signoff/hiz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hiz
+
+release-check:
+	signoff run signoff/hiz_partition.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/hiz_partition_release
+	signoff run signoff/hiz.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/hiz_release
 
 own-checks: partition-check-final top-check-final scan-sim reset-sim flat-timing sensor-timing ir-share vt-share budgets-final
 

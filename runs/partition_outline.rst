@@ -704,3 +704,55 @@ the 370 ps budget (a probe on run T's final database).
 After trial 11 of the top, four budgets were changed again (``rst_n`` 390 ps, the depths'
 minimum -20 ps, ``update_valid``'s 10 ps and ``scan_in``'s -10 ps). Run T was not rebuilt
 with them.
+
+The release 1.1 run
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's partition is the first built with the second set of budgets (floorplan
+chapter, Port budgets). A clean clone of commit ``032a0b4`` built it from an empty build
+folder with ``make -k -j2 THREADS=8 SIGNOFF_JOBS=5 signoff``, beside nothing else but a
+4-thread development run of the top for its first two hours.
+
+========================  ==========================================================
+Stage                     Result
+========================  ==========================================================
+synthesis                 40,882 cells (41 s)
+placement                 -1.9 ps, hold -10.3 ps (189 s)
+clock tree                +1.2 ps, hold +9.1 ps (106 s)
+global route              +25.1 ps, hold +9.7 ps, no overflow (569 s)
+detailed route            23,853, 8,414, 8,915, 807, 224, 94, 67, 25, 25, 0 (1,895 s)
+ECO round 1               -48.2 ps, hold +0.9 ps, 38 slew misses before; repaired to
+                          +30.1 ps on the estimates; 494 nets changed, 8,857 to 0
+                          markers in seven passes (1,532 s)
+ECO round 2               -4.9 ps, hold +5.7 ps before; 17 nets changed, 863 to 0 in
+                          seven passes (709 s)
+ECO round 3               +0.4 ps, hold +5.7 ps: passed on unchanged
+final, func               SS +0.4 ps, hold +29.9 ps; FF +162.8 ps, hold +9.1 ps
+final, shift              SS +1,307.4 ps; FF +1,811.6 ps, hold +9.1 ps
+========================  ==========================================================
+
+The make file passed ``--record --release`` to the sign-off command, which refuses the
+two in one run ("CI and releases compare figures with the record; write it in a run of
+your own"), so the partition's sign-off was run by hand in the same build folder, first
+with ``--record`` (5 jobs, 19 min 45 s) and then with ``--release`` (5 jobs, 17 min 26 s,
+its own ``--out``):
+
+.. code-block:: text
+
+   signoff run signoff/hiz_partition.toml -j 5 --record
+   SIGNOFF PASS hiz_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run signoff/hiz_partition.toml -j 5 --release
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS hiz_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   setup/func/SS        0.000358 ns, u_table.incoming_addr[4] to u_table.applying_old[27]
+   hold/func/FF         0.009055 ns, g_bank[1].u_bank.merged_data[28] to its SRAM's wd_in[28]
+   output_hold/func/SS  0.079911 ns, u_pipeline.verdict_code[0] to verdict_code[0]
+   port_skew/func       SS 0.037688, TT 0.027537, FF 0.022106 ns; 0 of 513 port registers over
+   slew/func/TT         52.34 ps (at most 60), g_bank[2].u_bank.merged_row[4]
+   power 16.589 mW; IR drop VDD 0.640%, VSS 0.565%; mutants 93.3% (all), 90% (control)
+
+Setup is met by 0.4 ps, against run T's 2.5 ps: the third ECO round takes a database
+that meets timing as it is, so nothing holds margin for a later change. The top reads
+the partition through these views, so the margin left for an ECO inside the partition
+is that 0.4 ps.

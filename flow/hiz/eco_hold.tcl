@@ -147,12 +147,59 @@ puts $summary "eco_hold: $added cells added, $changed nets changed"
 global_route -end_incremental
 write_db $build_dir/${target_stage}_placed.odb
 
-# Route the changed nets on top of the existing routes. A router stop
-# (DRT-1231) fails the stage: routing every net again would move the clock
-# arrivals that the repair timed.
+# Route the changed nets on top of the existing routes
+# In the release 1.1 run the router stopped 12 minutes in with DRT-1231 on
+# the SE pin of a register that no edit touched
+# (u_output_queue.gen_entry[6].stored_word[49]). On such a stop the wires of
+# that register's signal nets are destroyed too and the router starts again,
+# up to three times; a clock pin, or a fourth stop, fails the stage, since
+# routing every net again would move the clock arrivals that the repair
+# timed.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-detailed_route -output_drc $build_dir/reports/eco_hold_drc.rpt \
-    -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/eco_hold_drc.rpt \
+            -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+        break
+    }
+    if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
+        close $summary
+        error $message
+    }
+    set log [open $build_dir/5_6_eco.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+        close $summary
+        error "eco_hold: router stopped with DRT-1231, and no pin was named: $message"
+    }
+    set pin_name [lindex $pins end]
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        close $summary
+        error "eco_hold: no instance $inst_name for DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] eq $term_name} {
+            close $summary
+            error "eco_hold: DRT-1231 on clock pin $pin_name"
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco_hold: DRT-1231 on $pin_name, wires of [$net getName] destroyed"
+    }
+    puts $summary "eco_hold: router stopped with DRT-1231 on $pin_name; its register's signal nets routed again (attempt $attempt)"
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_hold_check.rpt

@@ -17,9 +17,12 @@ clock ECO. The records are `runs/partition_outline.rst` and `runs/top_ports.rst`
 Since release 1.0, main carries the work for release 1.1, which is not yet made: the
 partition's port budgets restated from the measured top, the port registers balanced in
 the top's clock-tree stage in place of the clock ECO, stand-alone hand-off constraints
-and Liberty views with supply pins, and the SLVT share of the whole unit. Development
-runs of these are recorded in `runs/runs.rst`. The RTL is frozen (design plan, RTL
-freeze).
+and Liberty views with supply pins, and the SLVT share of the whole unit. The release
+1.1 build of commit `032a0b4` from an empty build folder signed the partition off
+(`SIGNOFF PASS hiz_partition`, also with `--release`), and gave the top a port skew of
+16.7, 14.0 and 14.1 ps at SS, TT and FF, but its top misses hold by 5.9 ps at FF on two
+input port paths, so it was not released (Open items). The records are in
+`runs/runs.rst`. The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -97,6 +100,7 @@ figures are in the run table (`runs/runs.rst`).
 | `make partition-views` | the partition's abstract LEF and SS, FF and TT timing models, from the final database |
 | `make top-final` | the top through the same stages in `build/hiz` |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` at each, then the project's own checks (hours; outside CI) |
+| `make release-check` | `signoff run --release` at each level, each in its own folder, after a `--record` run of the same build |
 | `make scan-sim`, `make reset-sim` | scan flush through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make sensor-timing`, `make ir-share` | flat timing of both levels, the sensor interface in every mode and corner, and the shared IR drop |
 | `make budgets` | the top's side of every partition boundary path, in both modes at SS and FF, against the budgets in the partition's constraints; fails any budget that does not cover the top |
@@ -133,21 +137,32 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Release 1.1 is not yet made. The changes since release 1.0 were built only in
-  development runs, and the targets above are release 1.0's. Partition run T (commit
-  `146c8d2`, the first restated budgets) ended `SIGNOFF PASS hiz_partition: 29 passed`
-  with +2.5 ps of setup. Top trial 11 (commit `68340f4`, on run T's views) gave port
-  skew of 37.5, 29.6 and 24.9 ps at SS, TT and FF in sign-off's clocks check, within
-  the 40 ps bar (`runs/top_ports.rst`).
-- Trial 11's whole sign-off ended `SIGNOFF FAIL hiz: 29 passed; failed: clocks`, on
-  clock slew alone: one register hung on an inner clock net saw 66.5 ps at TT (at most
-  60). The clock-tree stage now moves such registers to a
-  leaf (design review P8); no routed run has shown the fix yet.
-- Trial 11's routed top missed two partition budgets (`rst_n` setup by 7.9 ps, the
-  depths' hold at FF by 0.6 ps). The budgets were restated from it, and then every
-  group was within its budget on that top; the partition has not been rebuilt with
-  them.
-- The clock trim after routing was refused on trial 11 (the worst leaf could not be
-  swapped without taking hold below its floor); it has not yet been kept in a routed run.
+- Release 1.1 is not yet made, and the targets above are release 1.0's. Its build of
+  commit `032a0b4` from an empty build folder (`make -k -j2 THREADS=8 SIGNOFF_JOBS=5
+  signoff`) gave:
+  - the partition `SIGNOFF PASS hiz_partition: 28 passed` with `--record`, and
+    `29 passed` with `--release` (the record check passing), with setup met by 0.4 ps
+    and hold by 9.1 ps at FF (`runs/partition_outline.rst`, The release 1.1 run);
+  - a top whose sign-off timing groups (`--only clocks,slack,electrical`) pass the
+    port skew at 16.7, 14.0 and 14.1 ps at SS, TT and FF (bar 40 ps), clock slew at
+    38.3 ps at TT and setup at +47.1 ps, and fail hold: -5.9 ps at FF on
+    `raster_data[18]` and -1.2 ps at SS on `depth1_data[56]`, two of 10,752
+    endpoints (`runs/top_ports.rst`, The release 1.1 attempt). The third ECO round
+    met hold on its estimates, and routing every net again moved it.
+- The top's hold ECO stage (`flow/hiz/eco_hold.tcl`), added for that miss, stopped
+  in its first run with DRT-1231 on a register pin that no edit touched. It now routes
+  that register's nets again and retries; no run of it has finished yet, so
+  `make signoff` at this commit has not been seen to reach the top's final stage.
+- The sign-off command refuses `--record` and `--release` in one run, so the release
+  1.1 build's `--release` passed through `SIGNOFF_FLAGS` stopped the partition's
+  sign-off and, with it, the top's. The release bars now have a target of their own,
+  `make release-check`, for after a `--record` run of the same build; it has not been
+  run yet.
+- The partition's setup margin is 0.4 ps in the release 1.1 build (2.5 ps in run T,
+  5.7 ps in release 1.0): its third ECO round passes a database that meets timing on
+  unchanged, with no margin kept.
+- The hand-off folder, the budgets on the routed top, the SLVT share and the layout
+  pictures have not been made from the release 1.1 build, since its top is not
+  final.
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
