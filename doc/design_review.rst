@@ -674,7 +674,11 @@ next build of the top.
        at global route stopped the repair with EST-0104. The trim after the third
        ECO round swaps leaf buffers on extracted parasitics instead. Whether that is
        enough is for the next top build to show.
-     - open; next top build
+     - release 1.1 attempt: the trim took the worst port register from 27.8 to
+       16.7 ps with 18 swaps, and sign-off read 16.7, 14.0 and 14.1 ps of port skew
+       at SS, TT and FF. Its hold floor (the hold before it, less 0.5 ps) let it keep
+       swaps on a database that already missed hold; the hold miss came from the third
+       ECO round's reroute, not from the trim.
    * - P7
      - The third ECO round's stamp includes the trim, so an edit of the trim reruns
        two extractions and the round.
@@ -691,4 +695,5 @@ next build of the top.
        buffer to the nearest leaf of its gate. Taken; on trial 11's placement the
        clock-tree stage moved it and two others, and left the port registers and
        the stage's timing as they were.
-     - next top build
+     - release 1.1 attempt (commit ``032a0b4``): the clock-tree stage moved three
+       registers, ``skid_word[32]`` among them; sign-off's clock slew 38.3 ps at TT

@@ -711,7 +711,8 @@ The release 1.1 run
 Release 1.1's partition is the first built with the second set of budgets (floorplan
 chapter, Port budgets). A clean clone of commit ``032a0b4`` built it from an empty build
 folder with ``make -k -j2 THREADS=8 SIGNOFF_JOBS=5 signoff``, beside nothing else but a
-4-thread development run of the top for its first two hours.
+4-thread development run of the top for its first two hours. Its routed layout is
+``runs/hiz_partition_rel11_route.png``.
 
 ========================  ==========================================================
 Stage                     Result

@@ -498,6 +498,28 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after eight passes, and after each ECO round
      - 
      - ``top_ports.rst``
+   * - partition, the release 1.1 build
+     - ``032a0b4``
+     - partition
+     - final, views, ``signoff run --record`` and ``--release`` (SIGNOFF PASS)
+     - +0.4 (sign-off)
+     - 0
+     - 9.1 (FF)
+     - 0
+     - 0 after ten passes, and after each ECO round
+     - 5,428.7
+     - ``partition_outline.rst``
+   * - top, the release 1.1 attempt
+     - ``032a0b4``
+     - top
+     - final, sign-off's clocks, slack and electrical (hold fails)
+     - +47.1 (sign-off)
+     - 0
+     - -5.9 (func, FF)
+     - 0
+     - 0 after seven passes, and after each ECO round
+     - 
+     - ``top_ports.rst``
 
 CI runs
 -------
