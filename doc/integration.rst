@@ -321,8 +321,10 @@ Both levels are signed off, and ``signoff/pending`` is empty. These items stay o
 
 - The partition's port budgets were restated from the routed release 1.0 top, and
   the clock-tree stage's port-register balancing and the clock trim replace the clock
-  ECO of release 1.0. Both have been built only in development runs so far, not in a
-  release run (README, Open items).
+  ECO of release 1.0. The release 1.1 build of commit ``032a0b4`` signed the
+  partition off with those budgets, and its top met the port skew with 16.7 ps at SS
+  but missed hold by 5.9 ps at FF on two input port paths, so release 1.1 is not
+  made and the figures in this guide remain release 1.0's (README, Open items).
 
 Hand-off views
 --------------
