@@ -554,4 +554,7 @@ Commit          Setting                                         Time (minutes)
 ``6e0dc50``     clean clone, empty home folder, ``THREADS=4     23.7
                 SIGNOFF_JOBS=2``, an 8-job sign-off of the
                 top beside it
+``06b4a60``     clean clone, empty home folder, ``THREADS=4     20.7
+                SIGNOFF_JOBS=2``, an 8-thread routing run of
+                the top beside it
 ==============  ==============================================  ================
