@@ -151,8 +151,11 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
     met hold on its estimates, and routing every net again moved it.
 - The top's hold ECO stage (`flow/hiz/eco_hold.tcl`), added for that miss, stopped
   in its first run with DRT-1231 on a register pin that no edit touched. It now routes
-  that register's nets again and retries; no run of it has finished yet, so
-  `make signoff` at this commit has not been seen to reach the top's final stage.
+  that register's nets again and retries; in its second run the retry got past the
+  stop, but the run was ended with the session during the router's second pass, so
+  no run of the stage has finished and `make signoff` at this commit has not been
+  seen to reach the top's final stage. Its router passes walk the whole die (about 13
+  minutes each), as a full reroute does.
 - The sign-off command refuses `--record` and `--release` in one run, so the release
   1.1 build's `--release` passed through `SIGNOFF_FLAGS` stopped the partition's
   sign-off and, with it, the top's. The release bars now have a target of their own,
