@@ -164,8 +164,11 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 - The partition's setup margin is 0.4 ps in the release 1.1 build (2.5 ps in run T,
   5.7 ps in release 1.0): its third ECO round passes a database that meets timing on
   unchanged, with no margin kept.
-- The hand-off folder, the budgets on the routed top, the SLVT share and the layout
-  pictures have not been made from the release 1.1 build, since its top is not
-  final.
+- The hand-off folder, the budgets on the routed top and the SLVT share have not been
+  made from the release 1.1 build, since its top is not final. Its routed layouts,
+  drawn by `scripts/layout_picture.py`, are `runs/hiz_rel11_attempt_route.png` and
+  `runs/hiz_partition_rel11_route.png`.
+- The clock trim keeps its swaps while hold stays within 0.5 ps of what it was, so it
+  kept them on the release 1.1 database that already missed hold (design review P6).
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
