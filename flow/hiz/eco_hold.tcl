@@ -225,7 +225,10 @@ write_db $build_dir/${target_stage}_placed.odb
 # neighbours. When the router ends with violations, the wires of every
 # signal net in a violation, and of every signal net on a cell within
 # eco_hold_clear_distance of one, are destroyed and the router runs again,
-# up to twice. A clock net in a violation fails the stage.
+# up to twice. A clock net keeps its wires, so that the clock arrivals that
+# the repair timed stay: in the second run of this stage a changed net
+# (net3260) was left shorted to a leaf clock net on M4 after 64 passes, and
+# the signal nets around it are the ones routed again.
 set eco_hold_clear_distance 1.0
 set eco_hold_clear_rounds 2
 
@@ -343,8 +346,8 @@ while {1} {
                 error "eco_hold: no net $name in a routing violation"
             }
             if {[$net getSigType] eq "CLOCK"} {
-                close $summary
-                error "eco_hold: clock net $name in a routing violation"
+                puts "eco_hold: clock net $name in a violation keeps its wires"
+                continue
             }
             clear_net $net "in a violation"
         }
