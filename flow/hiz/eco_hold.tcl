@@ -66,10 +66,10 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # Endpoints under eco_hold_fix_below get buffers in front of them until
 # their hold slack at every repair corner reaches eco_hold_target. The
 # release 1.1 run's worst endpoints were -6.1, -1.6 and +1.1 ps at FF here,
-# and sign-off read them within 0.4 ps of that; the target leaves room for
-# the difference and for the new wires' coupling.
-set eco_hold_fix_below 2.0
-set eco_hold_target 8.0
+# and sign-off read them within 0.4 ps of that. Every signal net is routed
+# again below, so the target also leaves room for the data wires to move.
+set eco_hold_fix_below 5.0
+set eco_hold_target 10.0
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_max_buffers 4
 set eco_hold_setup_floor 30.0
@@ -229,8 +229,16 @@ write_db $build_dir/${target_stage}_placed.odb
 # the repair timed stay: in the second run of this stage a changed net
 # (net3260) was left shorted to a leaf clock net on M4 after 64 passes, and
 # the signal nets around it are the ones routed again.
+#
+# In the third run the changed nets' violations came back unchanged after a
+# clearing round (net3260 shorted to net8152 and to the clock leaf net on M4,
+# _05163_ to a new buffer's net on M2), since every rerouted net kept its
+# guide. The stage therefore destroys the wires of every signal net, clock
+# nets excepted, before it routes, as the ECO rounds do with clock nets
+# included, and a clearing round is left only for what that leaves.
 set eco_hold_clear_distance 1.0
-set eco_hold_clear_rounds 2
+set eco_hold_clear_rounds 1
+set eco_hold_route_all_signals 1
 
 # Destroy the wires of the signal nets of one instance, except a clock net
 proc clear_instance_nets {inst reason} {
@@ -279,6 +287,21 @@ proc read_violations {file} {
     return $violations
 }
 
+if {$eco_hold_route_all_signals} {
+    set ripped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr ripped
+        }
+    }
+    puts $summary "eco_hold: wires of $ripped signal nets destroyed, clock nets kept, to route from the guides"
+    flush $summary
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set drc_report $build_dir/reports/eco_hold_drc.rpt
 set attempt 1
