@@ -322,9 +322,12 @@ Both levels are signed off, and ``signoff/pending`` is empty. These items stay o
 - The partition's port budgets were restated from the routed release 1.0 top, and
   the clock-tree stage's port-register balancing and the clock trim replace the clock
   ECO of release 1.0. The release 1.1 build of commit ``032a0b4`` signed the
-  partition off with those budgets, and its top met the port skew with 16.7 ps at SS
-  but missed hold by 5.9 ps at FF on two input port paths, so release 1.1 is not
-  made and the figures in this guide remain release 1.0's (README, Open items).
+  partition off with those budgets. Its top, resumed with the hold ECO stage at commit
+  ``50def53``, signed off (``SIGNOFF PASS hiz``, port skew 16.7 ps at SS, hold +5.5 ps
+  at FF) and meets every partition budget (``make budgets``), but release 1.1 is not
+  made yet: its top's ``--release`` run and hand-off are not run, and its final
+  targets check fails on one lockup latch's clock (README, Open items). The figures
+  in this guide remain release 1.0's.
 
 Hand-off views
 --------------

@@ -520,6 +520,17 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after seven passes, and after each ECO round
      - 
      - ``top_ports.rst``
+   * - top, the release 1.1 build resumed with the hold ECO stage (run 6)
+     - ``032a0b4`` to the trim, ``50def53`` from the hold ECO
+     - top
+     - final, ``signoff run --record`` (SIGNOFF PASS)
+     - +36.6 (sign-off)
+     - 0
+     - 5.5 (FF)
+     - 0
+     - 0 after six passes of the hold ECO stage's reroute
+     - 
+     - ``top_ports.rst``
 
 CI runs
 -------

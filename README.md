@@ -19,10 +19,13 @@ partition's port budgets restated from the measured top, the port registers bala
 the top's clock-tree stage in place of the clock ECO, stand-alone hand-off constraints
 and Liberty views with supply pins, and the SLVT share of the whole unit. The release
 1.1 build of commit `032a0b4` from an empty build folder signed the partition off
-(`SIGNOFF PASS hiz_partition`, also with `--release`), and gave the top a port skew of
-16.7, 14.0 and 14.1 ps at SS, TT and FF, but its top misses hold by 5.9 ps at FF on two
-input port paths, so it was not released (Open items). The records are in
-`runs/runs.rst`. The RTL is frozen (design plan, RTL freeze).
+(`SIGNOFF PASS hiz_partition`, also with `--release`). Its top missed hold by 5.9 ps at
+FF on two input port paths, and was resumed after the clock trim with the hold ECO
+stage at commit `50def53`, which met hold; its `signoff run --record` then gave `SIGNOFF PASS hiz: 29 passed`. The release is
+still not made: the top's `--release` run and the hand-off are not yet run on it, the
+top's final targets check fails on one lockup latch's clock, and `make ir-share` fails
+because the top's sign-off still loads each partition with release 1.0's power (Open
+items). The records are in `runs/runs.rst`. The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -143,31 +146,60 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   - the partition `SIGNOFF PASS hiz_partition: 28 passed` with `--record`, and
     `29 passed` with `--release` (the record check passing), with setup met by 0.4 ps
     and hold by 9.1 ps at FF (`runs/partition_outline.rst`, The release 1.1 run);
-  - a top whose sign-off timing groups (`--only clocks,slack,electrical`) pass the
-    port skew at 16.7, 14.0 and 14.1 ps at SS, TT and FF (bar 40 ps), clock slew at
-    38.3 ps at TT and setup at +47.1 ps, and fail hold: -5.9 ps at FF on
-    `raster_data[18]` and -1.2 ps at SS on `depth1_data[56]`, two of 10,752
-    endpoints (`runs/top_ports.rst`, The release 1.1 attempt). The third ECO round
-    met hold on its estimates, and routing every net again moved it.
-- The top's hold ECO stage (`flow/hiz/eco_hold.tcl`), added for that miss, stopped
-  in its first run with DRT-1231 on a register pin that no edit touched. It now routes
-  that register's nets again and retries; in its second run the retry got past the
-  stop, but the run was ended with the session during the router's second pass, so
-  no run of the stage has finished and `make signoff` at this commit has not been
-  seen to reach the top's final stage. Its router passes walk the whole die (about 13
-  minutes each), as a full reroute does.
-- The sign-off command refuses `--record` and `--release` in one run, so the release
-  1.1 build's `--release` passed through `SIGNOFF_FLAGS` stopped the partition's
-  sign-off and, with it, the top's. The release bars now have a target of their own,
-  `make release-check`, for after a `--record` run of the same build; it has not been
-  run yet.
+  - a top whose port skew passed at 16.7, 14.0 and 14.1 ps at SS, TT and FF (bar 40
+    ps), but which missed hold by 5.9 ps at FF on `raster_data[18]` and 1.2 ps at SS
+    on `depth1_data[56]` (`runs/top_ports.rst`, The release 1.1 attempt).
+- The top was then resumed in the same build folder from its trimmed database with
+  the hold ECO stage (`flow/hiz/eco_hold.tcl`) at commit `50def53`, after five runs of
+  earlier forms of the stage that failed (the record's table). Run 6 inserted 5
+  buffers on the extracted parasitics and routed every signal net again from its
+  guides with the clock nets' wires kept: 0 routing violations, and the final stage
+  gives func SS +36.6 ps, hold +19.9 ps; FF +190.7 ps, hold +5.5 ps; shift met at both
+  corners. Its `signoff run --record` (12 jobs) gave `SIGNOFF PASS hiz: 29 passed`,
+  with setup +36.6 ps (an output), hold +5.5 ps at FF, port skew 16.7, 14.2 and 14.1 ps
+  at SS, TT and FF, clock slew 38.4 ps at TT, 0 DRC violations, 145.2 mW and VSS drop
+  1.236% (`runs/signoff.csv`). So the top of release 1.1 is made at two commits
+  (`032a0b4` up to the trim, `50def53` from the hold ECO on), not by one `make
+  signoff` from an empty folder at one commit; a clean build of the present commit
+  has not been run to its end (below). Its routed layout is
+  `runs/hiz_rel11_route.png`, and the partition's `runs/hiz_partition_rel11_route.png`.
+- A clean clone built from an empty folder at `2117d78`, whose flow files differ from
+  the present commit's only in the hold ECO stage, which it did not reach, gave a
+  partition abstract and SS, TT and FF views equal byte for byte to those of the
+  release 1.1 build (its GDS and database files differ and were not compared further),
+  the same top netlist and floorplan, and the same detailed-routing passes of the top
+  (9,543, 1,964, 1,450, 78, 2, 2, 0). It was stopped in the top's first ECO round to
+  give its cores to the resumed top, so it shows the build repeating up to there and
+  no further.
+- On the release 1.1 databases, `make budgets` passes every pin group at SS and FF in
+  both modes (the partition's restated budgets now met by the top), and `make
+  flat-timing`, `make vt-share`, `make scan-sim`, `make reset-sim`, `make
+  sensor-timing` and `make partition-check-final` pass (`runs/top_ports.rst`, Sign-off
+  and own checks on the resumed top). The top's `signoff run --release` and `make
+  handoff` have not been run on them, so the targets table, the integration guide's
+  figures and the release table still give release 1.0's.
+- `make ir-share` fails on the release 1.1 databases: the drops add up to 1.24% of
+  the 3% VDD budget (partition 0.640%, top 0.600%), but `signoff/hiz.toml` still gives
+  each partition release 1.0's 16.552 mW (`macro_mw`), where the release 1.1 partition
+  draws 16.589 mW. The value must be raised and the top signed off again with
+  `--record` before its `--release` run; the top's power and drop figures above rest
+  on the old value.
+- The top's final targets check (`make top-check-final`) fails on the release 1.1
+  databases: chain 0's lockup latch `lockup_u_depth_channel_0.arrival_tile[0]` is
+  clocked from the register trunk (`clkbuf_trunk_regs_1`), not from the root of the
+  element that launches into it, so the check stops the chain there and counts 4,397
+  of 4,953 scan flops. It fails the same way on the routed database before any ECO
+  (`5_2_route.odb`), so it comes from the clock-tree stage of commit `032a0b4` (the
+  port-register balancing or the stray-register fix), not from the hold ECO; the
+  development trials' logs were not read for it. Sign-off times shift mode with hold met (+5.5 ps
+  at FF), `make scan-sim` flushes every chain (its own trace finds chain 0 whole,
+  4,321 flops), and the check's other targets pass. The latch is the one that scan
+  insertion put behind the port register `u_depth_channel_0.arrival_tile[0]`; a likely
+  cause, not yet confirmed, is that the clock-tree stage's port-register balancing
+  moved that register to another leaf and left its lockup latch on the trunk.
 - The partition's setup margin is 0.4 ps in the release 1.1 build (2.5 ps in run T,
   5.7 ps in release 1.0): its third ECO round passes a database that meets timing on
   unchanged, with no margin kept.
-- The hand-off folder, the budgets on the routed top and the SLVT share have not been
-  made from the release 1.1 build, since its top is not final. Its routed layouts,
-  drawn by `scripts/layout_picture.py`, are `runs/hiz_rel11_attempt_route.png` and
-  `runs/hiz_partition_rel11_route.png`.
 - The clock trim keeps its swaps while hold stays within 0.5 ps of what it was, so it
   kept them on the release 1.1 database that already missed hold (design review P6).
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
