@@ -194,9 +194,12 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   development trials' logs were not read for it. Sign-off times shift mode with hold met (+5.5 ps
   at FF), `make scan-sim` flushes every chain (its own trace finds chain 0 whole,
   4,321 flops), and the check's other targets pass. The latch is the one that scan
-  insertion put behind the port register `u_depth_channel_0.arrival_tile[0]`; a likely
-  cause, not yet confirmed, is that the clock-tree stage's port-register balancing
-  moved that register to another leaf and left its lockup latch on the trunk.
+  insertion put behind `u_depth_channel_0.arrival_tile[0]`. Both were on `clk` after
+  placement; the clock-tree stage hung the register on the trunk `clkbuf_trunk_regs_0`
+  and its latch on `clkbuf_trunk_regs_1` (read on `4_cts.odb`), two register trunks
+  that the check does not take as one root. Hanging each lockup latch on the trunk of
+  the element that launches into it needs the clock-tree stage run again, and so the
+  top built again.
 - The partition's setup margin is 0.4 ps in the release 1.1 build (2.5 ps in run T,
   5.7 ps in release 1.0): its third ECO round passes a database that meets timing on
   unchanged, with no margin kept.
