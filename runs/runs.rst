@@ -568,4 +568,6 @@ Commit          Setting                                         Time (minutes)
 ``06b4a60``     clean clone, empty home folder, ``THREADS=4     20.7
                 SIGNOFF_JOBS=2``, an 8-thread routing run of
                 the top beside it
+``841454b``     clean clone, empty home folder, ``THREADS=4     15.7
+                SIGNOFF_JOBS=4``, idle machine
 ==============  ==============================================  ================

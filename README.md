@@ -93,9 +93,9 @@ tool's lock, design, bench, coverage and mutant checks, places the partition and
 its constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `06b4a60` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, beside an
-8-thread routing run of the top, gave 12 passed, 0 failed in 20.7 minutes; the earlier
-figures are in the run table (`runs/runs.rst`).
+commit `841454b` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=4` on an
+otherwise idle machine, gave 12 passed, 0 failed in 15.7 minutes; the earlier figures
+are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
