@@ -1009,6 +1009,46 @@ proc trunk_stage {name master x y input} {
     return $net
 }
 
+# The register that launches into a lockup latch, or "" for another cell
+# A latch is named lockup_<register> (flow/hiz/scan.tcl) and must hang on its
+# register's branch. Release 1.1's first build hung each sink on the tap of
+# its own quarter, and the latch behind u_depth_channel_0.arrival_tile[0]
+# lay just east of the quarter's edge while its register lay west of it: the
+# latch was clocked from the next tap, like the register it feeds, and did
+# not lock anything up (the final targets check found it).
+proc lockup_source {inst} {
+    set name [$inst getName]
+    if {![string match lockup_* $name]} {
+        return ""
+    }
+    set source [[ord::get_db_block] findInst [string range $name 7 end]]
+    if {$source eq "NULL"} {
+        error "clock: no launching element for lockup latch $name"
+    }
+    if {[$source findITerm CLK] eq "NULL"} {
+        return ""
+    }
+    return $source
+}
+
+# Every lockup latch behind a register is on its register's clock net
+proc check_lockup_clocks {} {
+    set latches 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set source [lockup_source $inst]
+        if {$source eq ""} {
+            continue
+        }
+        set latch_net [[$inst findITerm CLK] getNet]
+        set source_net [[$source findITerm CLK] getNet]
+        if {$latch_net eq "NULL" || $latch_net ne $source_net} {
+            error "clock: lockup latch [$inst getName] is not on the clock net of [$source getName]"
+        }
+        incr latches
+    }
+    puts "clock: $latches lockup latches on their launching registers' clock nets"
+}
+
 proc build_clock_trunk {} {
     global trunk_buffer trunk_taps
     set design [ord::get_db_block]
@@ -1022,6 +1062,10 @@ proc build_clock_trunk {} {
     set high_y -Inf
     foreach iterm [$port_net getITerms] {
         lassign [$iterm getAvgXY] found x y
+        set source [lockup_source [$iterm getInst]]
+        if {$source ne ""} {
+            lassign [[$source findITerm CLK] getAvgXY] found x source_y
+        }
         lappend sinks [list $iterm $x]
         set low_y [expr {min($low_y, $y)}]
         set high_y [expr {max($high_y, $y)}]
@@ -1053,7 +1097,8 @@ proc build_clock_trunk {} {
         }
     }
 
-    # Hang each sink on the tap of its quarter
+    # Hang each sink on the tap of its quarter, and a lockup latch on the tap
+    # of the register that launches into it
     # Clock gates hang straight on a tap of their own, with no tree, because
     # their branches are two levels deeper than a free register's.
     foreach sink $sinks {
@@ -1067,6 +1112,8 @@ proc build_clock_trunk {} {
         }
     }
     puts "clock: trunk to $trunk_taps taps, [llength $sinks] sinks moved off the port's net"
+    check_lockup_clocks
+
 
     # The tap nets and every gated net get a tree
     set nets {}
