@@ -570,4 +570,7 @@ Commit          Setting                                         Time (minutes)
                 the top beside it
 ``841454b``     clean clone, empty home folder, ``THREADS=4     15.7
                 SIGNOFF_JOBS=4``, idle machine
+``f775f97``     clean clone, empty home folder, ``THREADS=4     17.6
+                SIGNOFF_JOBS=3``, the release build's 8-thread
+                partition flow beside it
 ==============  ==============================================  ================
