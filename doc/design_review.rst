@@ -697,3 +697,92 @@ next build of the top.
        the stage's timing as they were.
      - release 1.1 attempt (commit ``032a0b4``): the clock-tree stage moved three
        registers, ``skid_word[32]`` among them; sign-off's clock slew 38.3 ps at TT
+
+Lockup latches on the register trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L1 came from the top's final targets check on the release 1.1 attempt's final
+database (top record, Sign-off and own checks on the resumed top). A reviewer with no
+part in the fix then read it against the design plan (Scan), the scan stitching, the
+clock-tree stage and the steps after it, with read-only probes on the release 1.1
+build's ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb``, while that build was
+routing. The reviewer ran no flow stage and did not read ``eco.tcl`` or ``grt.tcl`` in
+full. L2 to L6 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The trunk hung each free register and each lockup latch on the tap of the
+       quarter in which it lies. A latch is placed beside the register that launches
+       into it, so a register just west of a quarter's edge and its latch just east
+       of it (``u_depth_channel_0.arrival_tile[0]`` in the attempt) were clocked from
+       two taps, and the latch was clocked like the register it feeds: it locked
+       nothing up, and the final targets check found chain 0 broken there.
+     - major
+     - Hang a lockup latch on the tap of the register named in its own name
+       (``lockup_<register>``), and stop the clock-tree stage if any latch behind a
+       register is then off that register's clock net. Taken (commit ``f775f97``).
+       ``make top-lockup-guard-bad`` shows the guard passing the placed top and
+       stopping on a latch clocked from the branch that it feeds.
+     - release 1.1 build (commit ``f775f97``): the clock-tree stage found its 121
+       latches on their registers' clock nets, and the final targets check passes
+       every chain on ``4_cts.odb`` (4,953 of 4,953 scan flops)
+   * - L2
+     - The move of stray registers (``hang_stray_registers``) groups the free leaves
+       of all four taps as one, so a free register more than 20 um from its driver
+       near a quarter's edge can move to a leaf of the next tap, away from its
+       latch, after the guard has run.
+     - major
+     - Group free leaves by their tap, and never move a register that launches into
+       a latch to another root. Not taken in release 1.1, whose clock-tree stage
+       moved three registers, all inside gated branches.
+     - release 1.1 build: the final targets check walks every chain and compares
+       each latch's clock root with its register's
+   * - L3
+     - The guard compares clock nets, so it holds only before the tree builder
+       buffers the taps. On ``4_cts.odb`` 8 of the 121 latches hang on another leaf
+       of their register's tap, and a run of the guard there would stop on a correct
+       database.
+     - major
+     - ``scripts/lockup_clocks.tcl`` refuses a database with a clock tree. Comparing
+       clock roots after the tree is built is left to the final targets check. Taken
+       for the script; the stage's guard is unchanged.
+     - ``scripts/lockup_clocks.tcl`` on the development top's ``4_cts.odb`` stops
+       with the message
+   * - L4
+     - ``make top-lockup-guard-bad`` never exercises the fix: after placement every
+       free register and its latch are on ``clk``, and the damaged latch is a gated
+       one.
+     - major
+     - ``make top-lockup-trunk-bad`` builds the trunk in memory on the placed top,
+       finds the free latches that lie in another quarter than their register, and
+       must see the guard stop once one of them is moved to its own quarter's tap.
+       It fails when the placement has no such latch. Taken.
+     - on the release 1.1 build's ``3_place.odb``: one such latch
+       (``arrival_tile[0]``'s), moved from ``clknet_clkbuf_trunk_regs_0`` to
+       ``..._1``, and the guard stopped
+   * - L5
+     - Scan stitching takes a flop's branch from its origin after global placement,
+       the trunk from its clock pin after legalization, so a free flop that crosses
+       a quarter's edge in between sits on another tap than its chain neighbour,
+       with no latch between them, and the chain check looks only at latches.
+     - minor
+     - Not taken: the reviewer's probe found none of the 4,824 flop-to-flop hops of
+       the release 1.1 build's ``4_cts.odb`` crossing clock roots. Shift hold is
+       timed at sign-off either way.
+     - sign-off hold in shift mode
+   * - L6
+     - ``lockup_source`` skips the partitions' latches only because the partition's
+       clock pin is ``clk`` and not ``CLK``. Two damage targets also wrote the same
+       database name.
+     - minor
+     - The damage targets write databases of their own. The partition latches are
+       checked by the final targets check. Taken for the targets.
+     - final targets check

@@ -13,7 +13,7 @@ PARTITION_SPEF ?= $(BUILD)/hiz_partition/6_final.spef
 FLAT_INPUTS = --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --partition-netlist $(PARTITION_NETLIST)
 TOP_INPUTS = --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF)
 
-.PHONY: flat-timing flat-timing-bad sensor-timing sensor-timing-bad ir-share ir-share-bad vt-share vt-share-bad top-lockup-guard-bad top-check-lockup-bad
+.PHONY: flat-timing flat-timing-bad sensor-timing sensor-timing-bad ir-share ir-share-bad vt-share vt-share-bad top-lockup-guard-bad top-lockup-trunk-bad top-check-lockup-bad
 
 # Time both levels flat, from the final netlists and parasitics
 flat-timing:
@@ -106,21 +106,37 @@ top-check-lockup-bad: $(BUILD)/hiz/3_place.odb
 # Show the clock-tree stage's lockup-latch guard passing the placed top and
 # failing the same top with one latch clocked from the branch that it feeds
 top-lockup-guard-bad: $(BUILD)/hiz/3_place.odb
-	@echo "run: tests/cases/lockup_on_capture_branch.tcl, log in $(BUILD)/hiz/damaged_lockup.log"
-	@FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 $(OPENROAD) -no_init -no_splash -exit \
-		tests/cases/lockup_on_capture_branch.tcl > $(BUILD)/hiz/damaged_lockup.log 2>&1 \
-		|| { tail -5 $(BUILD)/hiz/damaged_lockup.log; echo "check-bad: the damage script failed"; exit 1; }
+	@echo "run: tests/cases/lockup_on_capture_branch.tcl, log in $(BUILD)/hiz/guard_damaged_lockup.log"
+	@FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 FLOW_DAMAGED=guard_damaged_lockup $(OPENROAD) -no_init -no_splash -exit \
+		tests/cases/lockup_on_capture_branch.tcl > $(BUILD)/hiz/guard_damaged_lockup.log 2>&1 \
+		|| { tail -5 $(BUILD)/hiz/guard_damaged_lockup.log; echo "check-bad: the damage script failed"; exit 1; }
 	@FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 FLOW_ODB=$(BUILD)/hiz/3_place.odb \
 		$(OPENROAD) -no_init -no_splash -exit scripts/lockup_clocks.tcl > $(BUILD)/hiz/lockup_guard_good.log 2>&1; \
 		grep -q "^clock: [1-9][0-9]* lockup latches on their launching registers' clock nets" $(BUILD)/hiz/lockup_guard_good.log \
 		|| { tail -5 $(BUILD)/hiz/lockup_guard_good.log; echo "check-bad: the guard did not pass the placed top"; exit 1; }
-	@FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 FLOW_ODB=$(BUILD)/hiz/damaged_lockup.odb \
+	@FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 FLOW_ODB=$(BUILD)/hiz/guard_damaged_lockup.odb \
 		$(OPENROAD) -no_init -no_splash -exit scripts/lockup_clocks.tcl > $(BUILD)/hiz/lockup_guard_bad.log 2>&1; \
 		if grep -q "lockup latches on their launching registers' clock nets" $(BUILD)/hiz/lockup_guard_bad.log; then \
 		echo "check-bad: the guard passed a latch on the wrong branch"; exit 1; fi
 	@grep "clock: lockup latch .* is not on the clock net of" $(BUILD)/hiz/lockup_guard_bad.log \
 		|| { tail -5 $(BUILD)/hiz/lockup_guard_bad.log; echo "check-bad: the guard failed for another reason"; exit 1; }
 	@echo "check-bad: the guard stopped on the latch on the wrong branch, as it must"
+
+# Show the trunk hanging a latch across a quarter's edge on its register's tap,
+# and the guard stopping once that latch is moved to its own quarter's tap
+top-lockup-trunk-bad: $(BUILD)/hiz/3_place.odb
+	@echo "run: tests/cases/lockup_trunk.tcl, log in $(BUILD)/hiz/lockup_trunk_bad.log"
+	@if FLOW_BLOCK=hiz FLOW_BUILD=$(BUILD)/hiz FLOW_THREADS=1 $(OPENROAD) -no_init -no_splash -exit \
+		tests/cases/lockup_trunk.tcl > $(BUILD)/hiz/lockup_trunk_bad.log 2>&1 \
+		&& ! grep -q "is not on the clock net of" $(BUILD)/hiz/lockup_trunk_bad.log; then \
+		echo "check-bad: the guard passed a latch on its own quarter's tap"; exit 1; fi
+	@grep -q "^clock: [1-9][0-9]* lockup latches on their launching registers' clock nets" $(BUILD)/hiz/lockup_trunk_bad.log \
+		|| { tail -5 $(BUILD)/hiz/lockup_trunk_bad.log; echo "check-bad: the trunk's own guard did not pass"; exit 1; }
+	@grep "^damage: [1-9]" $(BUILD)/hiz/lockup_trunk_bad.log \
+		|| { tail -5 $(BUILD)/hiz/lockup_trunk_bad.log; echo "check-bad: no latch across a quarter's edge"; exit 1; }
+	@grep "clock: lockup latch .* is not on the clock net of" $(BUILD)/hiz/lockup_trunk_bad.log \
+		|| { tail -5 $(BUILD)/hiz/lockup_trunk_bad.log; echo "check-bad: the guard failed for another reason"; exit 1; }
+	@echo "check-bad: the guard stopped on the latch moved to its own quarter's tap, as it must"
 
 # Count the SLVT share of the top's own cells, of the partition and of the
 # unit with its eight partitions, from the final netlists

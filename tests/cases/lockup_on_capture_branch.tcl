@@ -27,4 +27,8 @@ if {$moved eq ""} {
     error "damage: no lockup latch between two flops found"
 }
 puts "damage: $moved clocked from the branch that it feeds"
-write_db $build_dir/damaged_lockup.odb
+set damaged damaged_lockup
+if {[info exists ::env(FLOW_DAMAGED)]} {
+    set damaged $::env(FLOW_DAMAGED)
+}
+write_db $build_dir/$damaged.odb
