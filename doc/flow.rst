@@ -223,7 +223,16 @@ the port budgets, once they count from the tree, cannot be read twice into one s
 With both corners loaded, the tree builder picks its dummy loads from the FF library,
 which has no physical cell (CTS-0118), so the tree is built without them.
 
-At the top, the stage then aims the port registers at the mean register arrival that
+At the top, the stage first builds a trunk along the band to four taps, one for each
+partition column, and hangs each free register on the tap of its quarter of the die.
+A lockup latch hangs on the tap of the register that launches into it, whichever
+quarter the latch lies in, and the stage stops if any latch behind a register is then
+off that register's clock net. In the release 1.1 attempt the latch behind
+``u_depth_channel_0.arrival_tile[0]`` lay just across a quarter's edge from its
+register and was clocked from the next tap, so it locked nothing up (design review,
+L1).
+
+The stage then aims the port registers at the mean register arrival that
 the port budgets and the sign-off port skew count from (``balance_port_registers`` in
 ``flow/hiz/clock_blocks.tcl``). The port registers are found by query: the registers
 that an input port reaches and those that launch an output port, outside the
