@@ -18,14 +18,13 @@ Since release 1.0, main carries the work for release 1.1, which is not yet made:
 partition's port budgets restated from the measured top, the port registers balanced in
 the top's clock-tree stage in place of the clock ECO, stand-alone hand-off constraints
 and Liberty views with supply pins, and the SLVT share of the whole unit. The release
-1.1 build of commit `032a0b4` from an empty build folder signed the partition off
-(`SIGNOFF PASS hiz_partition`, also with `--release`). Its top missed hold by 5.9 ps at
-FF on two input port paths, and was resumed after the clock trim with the hold ECO
-stage at commit `50def53`, which met hold; its `signoff run --record` then gave `SIGNOFF PASS hiz: 29 passed`. The release is
-still not made: the top's `--release` run and the hand-off are not yet run on it, the
-top's final targets check fails on one lockup latch's clock, and `make ir-share` fails
-because the top's sign-off still loads each partition with release 1.0's power (Open
-items). The records are in `runs/runs.rst`. The RTL is frozen (design plan, RTL freeze).
+1.1 build runs from an empty build folder at commit `f775f97` (`make -k -j2 THREADS=8
+SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`). Its partition repeated the earlier
+1.1 partition figure for figure and is signed off (`SIGNOFF PASS hiz_partition`, 28
+passed with `--record`, 29 with `--release`). Its top has passed the clock-tree stage
+with every lockup latch on its register's clock net, and the top's sign-off, own checks
+and hand-off follow its final stage (`runs/top_ports.rst`, The release 1.1 build). The
+RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -140,70 +139,27 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Release 1.1 is not yet made, and the targets above are release 1.0's. Its build of
-  commit `032a0b4` from an empty build folder (`make -k -j2 THREADS=8 SIGNOFF_JOBS=5
-  signoff`) gave:
-  - the partition `SIGNOFF PASS hiz_partition: 28 passed` with `--record`, and
-    `29 passed` with `--release` (the record check passing), with setup met by 0.4 ps
-    and hold by 9.1 ps at FF (`runs/partition_outline.rst`, The release 1.1 run);
-  - a top whose port skew passed at 16.7, 14.0 and 14.1 ps at SS, TT and FF (bar 40
-    ps), but which missed hold by 5.9 ps at FF on `raster_data[18]` and 1.2 ps at SS
-    on `depth1_data[56]` (`runs/top_ports.rst`, The release 1.1 attempt).
-- The top was then resumed in the same build folder from its trimmed database with
-  the hold ECO stage (`flow/hiz/eco_hold.tcl`) at commit `50def53`, after five runs of
-  earlier forms of the stage that failed (the record's table). Run 6 inserted 5
-  buffers on the extracted parasitics and routed every signal net again from its
-  guides with the clock nets' wires kept: 0 routing violations, and the final stage
-  gives func SS +36.6 ps, hold +19.9 ps; FF +190.7 ps, hold +5.5 ps; shift met at both
-  corners. Its `signoff run --record` (12 jobs) gave `SIGNOFF PASS hiz: 29 passed`,
-  with setup +36.6 ps (an output), hold +5.5 ps at FF, port skew 16.7, 14.2 and 14.1 ps
-  at SS, TT and FF, clock slew 38.4 ps at TT, 0 DRC violations, 145.2 mW and VSS drop
-  1.236% (`runs/signoff.csv`). So the top of release 1.1 is made at two commits
-  (`032a0b4` up to the trim, `50def53` from the hold ECO on), not by one `make
-  signoff` from an empty folder at one commit; a clean build of the present commit
-  has not been run to its end (below). Its routed layout is
-  `runs/hiz_rel11_route.png`, and the partition's `runs/hiz_partition_rel11_route.png`.
-- A clean clone built from an empty folder at `2117d78`, whose flow files differ from
-  the present commit's only in the hold ECO stage, which it did not reach, gave a
-  partition abstract and SS, TT and FF views equal byte for byte to those of the
-  release 1.1 build (its GDS and database files differ and were not compared further),
-  the same top netlist and floorplan, and the same detailed-routing passes of the top
-  (9,543, 1,964, 1,450, 78, 2, 2, 0). It was stopped in the top's first ECO round to
-  give its cores to the resumed top, so it shows the build repeating up to there and
-  no further.
-- On the release 1.1 databases, `make budgets` passes every pin group at SS and FF in
-  both modes (the partition's restated budgets now met by the top), and `make
-  flat-timing`, `make vt-share`, `make scan-sim`, `make reset-sim`, `make
-  sensor-timing` and `make partition-check-final` pass (`runs/top_ports.rst`, Sign-off
-  and own checks on the resumed top). The top's `signoff run --release` and `make
-  handoff` have not been run on them, so the targets table, the integration guide's
-  figures and the release table still give release 1.0's.
-- `make ir-share` fails on the release 1.1 databases: the drops add up to 1.24% of
-  the 3% VDD budget (partition 0.640%, top 0.600%), but `signoff/hiz.toml` still gives
-  each partition release 1.0's 16.552 mW (`macro_mw`), where the release 1.1 partition
-  draws 16.589 mW. The value must be raised and the top signed off again with
-  `--record` before its `--release` run; the top's power and drop figures above rest
-  on the old value.
-- The top's final targets check (`make top-check-final`) fails on the release 1.1
-  databases: chain 0's lockup latch `lockup_u_depth_channel_0.arrival_tile[0]` is
-  clocked from the register trunk (`clkbuf_trunk_regs_1`), not from the root of the
-  element that launches into it, so the check stops the chain there and counts 4,397
-  of 4,953 scan flops. It fails the same way on the routed database before any ECO
-  (`5_2_route.odb`), so it comes from the clock-tree stage of commit `032a0b4` (the
-  port-register balancing or the stray-register fix), not from the hold ECO; the
-  development trials' logs were not read for it. Sign-off times shift mode with hold met (+5.5 ps
-  at FF), `make scan-sim` flushes every chain (its own trace finds chain 0 whole,
-  4,321 flops), and the check's other targets pass. The latch is the one that scan
-  insertion put behind `u_depth_channel_0.arrival_tile[0]`. Both were on `clk` after
-  placement; the clock-tree stage hung the register on the trunk `clkbuf_trunk_regs_0`
-  and its latch on `clkbuf_trunk_regs_1` (read on `4_cts.odb`), two register trunks
-  that the check does not take as one root. Hanging each lockup latch on the trunk of
-  the element that launches into it needs the clock-tree stage run again, and so the
-  top built again.
-- The partition's setup margin is 0.4 ps in the release 1.1 build (2.5 ps in run T,
-  5.7 ps in release 1.0): its third ECO round passes a database that meets timing on
-  unchanged, with no margin kept.
+- Release 1.1 is not yet made, and the targets above are release 1.0's. The release
+  build of `f775f97` had not reached the top's final stage when this was written: its
+  top's sign-off, `--release` run, own checks and hand-off are still to run, and the
+  figures will replace release 1.0's here once they have.
+- The earlier 1.1 top (`032a0b4` to the trim, `50def53` from the hold ECO, in a build
+  folder lost with its machine) signed off with `--record` (`SIGNOFF PASS hiz: 29
+  passed`), but was made at two commits, and its final targets check failed on the
+  lockup latch behind `u_depth_channel_0.arrival_tile[0]`, which the clock-tree stage
+  had hung on another trunk tap than its register (design review, L1). The fix is in
+  `f775f97`; on the release build's `4_cts.odb` the final targets check finds every
+  chain whole (4,953 of 4,953 scan flops).
+- A review of that fix (design review, L2 to L6) left two items open. The move of stray
+  registers could still put a free register on another tap than its latch (L2, not seen
+  in the release build's tree), and scan stitching and the trunk take a flop's quarter
+  at different stages (L5, no chain hop across clock roots in the release build).
+- The partition's setup margin is 0.4 ps in the 1.1 builds (2.5 ps in run T, 5.7 ps in
+  release 1.0): its third ECO round passes a database that meets timing on unchanged,
+  with no margin kept.
 - The clock trim keeps its swaps while hold stays within 0.5 ps of what it was, so it
-  kept them on the release 1.1 database that already missed hold (design review P6).
+  keeps them on a database that already misses hold, as in the release build (hold
+  -5.5 ps before the trim, -5.6 ps after), and the hold ECO stage after it mends hold
+  (design review P6).
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
