@@ -21,17 +21,19 @@ and Liberty views with supply pins, and the SLVT share of the whole unit. The re
 1.1 build runs from an empty build folder at commit `f775f97` (`make -k -j2 THREADS=8
 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`). Its partition repeated the earlier
 1.1 partition figure for figure and is signed off (`SIGNOFF PASS hiz_partition`, 28
-passed with `--record`, 29 with `--release`). Its top has passed the clock-tree stage
-with every lockup latch on its register's clock net, and the top's sign-off, own checks
-and hand-off follow its final stage (`runs/top_ports.rst`, The release 1.1 build). The
+passed with `--record`, 29 with `--release`). Its top is built to its final stage with
+every lockup latch on its register's clock net (func SS +37.0 ps, FF hold +6.4 ps, shift
+met at both corners, 0 routing violations), and its sign-off with `--record`, the own
+checks and the hand-off are running on it (`runs/top_ports.rst`, The release 1.1
+build). The
 RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
-*The top of the release run after the clock ECO: the eight partitions in two rows, the
-central band with the top's cells, and the sensor in the middle of the band. The routed
-partition (run S) is `runs/hiz_partition_route.png`, and the placed pictures are
-`runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
+*The routed top of the release 1.1 build (commit `f775f97`): the eight partitions in
+two rows, the central band with the top's cells, and the sensor in the middle of the
+band. The routed partition of the same build is `runs/hiz_partition_route.png`, and the
+placed pictures are `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
 
 ## Targets and results
 
@@ -139,10 +141,9 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Release 1.1 is not yet made, and the targets above are release 1.0's. The release
-  build of `f775f97` had not reached the top's final stage when this was written: its
-  top's sign-off, `--release` run, own checks and hand-off are still to run, and the
-  figures will replace release 1.0's here once they have.
+- Release 1.1 is not yet made, and the targets above are release 1.0's. The top of
+  the release build of `f775f97` is built to its final stage; its sign-off, `--release`
+  run, own checks and hand-off had not ended when this was written.
 - The earlier 1.1 top (`032a0b4` to the trim, `50def53` from the hold ECO, in a build
   folder lost with its machine) signed off with `--record` (`SIGNOFF PASS hiz: 29
   passed`), but was made at two commits, and its final targets check failed on the
