@@ -17,8 +17,16 @@ CHAIN = [
     ("eco", "5_2_route.odb", "5_3_eco.odb"),
     ("eco2", "5_3_eco.odb", "5_4_eco.odb"),
     ("eco3", "5_4_eco.odb", "5_5_eco.odb"),
-    ("final", "5_5_eco.odb", "6_final.odb"),
 ]
+
+# A block with a hold ECO stage runs it between the third ECO round and the
+# final stage, as the make rules do
+HOLD_ECO = [("eco_hold", "5_5_eco.odb", "5_6_eco.odb"), ("final", "5_6_eco.odb", "6_final.odb")]
+NO_HOLD_ECO = [("final", "5_5_eco.odb", "6_final.odb")]
+
+
+def block_chain(block):
+    return CHAIN + (HOLD_ECO if os.path.isfile(os.path.join("flow", block, "eco_hold.tcl")) else NO_HOLD_ECO)
 FINAL = ["6_final.odb", "6_final.v", "6_final.def", "6_final.spef", "6_final.gds", "6_final.lefs"]
 CORNERS = ["ss", "tt", "ff"]
 
@@ -85,7 +93,7 @@ class Inputs:
             return
         recorded = stamp_hashes(stamp_file).get(source)
         if recorded is None:
-            databases = {name for _, name, _ in CHAIN} | {"6_final.odb"}
+            databases = {name for _, name, _ in CHAIN + HOLD_ECO} | {"6_final.odb"}
             read = [path for path in stamp_hashes(stamp_file) if os.path.basename(path) in databases]
             self.stale.append(f"the {stage} stage last read {' '.join(read) or 'no database'}, not {source} ({stamp_file})")
         elif recorded != digest(source):
@@ -101,7 +109,7 @@ class Inputs:
             return
         database = final[0]
         self.newer(database, os.path.join(folder, "2_floorplan.odb"), f"a new run of {block} has started or stopped part-way; finish it through the final stage first")
-        for stage, source, output in CHAIN:
+        for stage, source, output in block_chain(block):
             self.stamped(folder, stage, source, [os.path.join(folder, output)])
         for path in final[1:]:
             self.newer(path, database, f"it belongs to an earlier final stage of {block}")
