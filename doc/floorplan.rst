@@ -221,6 +221,28 @@ its wire to the partition pin reach 2,628.3 ps at SS, so the partition's shift b
 for ``scan_in`` is 2,650 ps, and the shift mode takes the functional minimum delays.
 Against the latch's opening edge ``scan_out`` would need 760.4 ps.
 
+On the routed and extracted top of the release 1.1 build (commit ``f775f97``, ``make
+budgets-final``) the top meets every budget of the table's New column in both modes at
+SS and FF. The measured need in functional mode, in ps, worst over the eight
+partitions:
+
+================  =====  =========  =========  ======  =======================================
+Group             Side   Top, SS    Top, FF    Budget  Least margin
+================  =====  =========  =========  ======  =======================================
+query             setup  163.6      72.0       300     136.4 (SS)
+query             hold   6.5        -9.7       -20     10.3 (FF, ``u_partition_5/query_tmax[9]``)
+update_valid      hold   41.1       14.5       10      4.5 (FF, ``u_partition_1/update_valid``)
+update address    hold   12.8       -4.1       -20     15.9 (FF, ``u_partition_5/update_zmin[1]``)
+and depths
+``rst_n``         setup  338.9      239.5      390     51.1 (SS, ``u_partition_0/rst_n``)
+``scan_in``       hold   26.0       5.8        -10     15.8 (FF, ``u_partition_5/scan_in``)
+verdict           hold   -1.3       1.9        40      38.1 (FF)
+``scan_out``      setup  281.3      176.1      500     218.7 (SS, to the latch's closing edge)
+================  =====  =========  =========  ======  =======================================
+
+The rows left out had more margin at both corners. ``update_valid``'s hold, 4.5 ps at
+FF, is the budget closest to being missed.
+
 The new budgets leave the partition 610 ps for ``update_valid``, 580 ps for ``rst_n``
 and 510 ps for the update address and depths, after the 30 ps of uncertainty, and the
 ``update_ready`` budget leaves it 240 ps from its mean clock arrival to the pin. The
@@ -287,7 +309,7 @@ raster word and the query and update buses of one half of the unit, about 600 ne
 
 With the released partition outline of 136.674 x 115.83 um, the floorplan comes out as
 follows. The figures are those that the final targets check measured on the routed top
-of release 1.0 (commit ``02eeed3``, ``make top-check-final``).
+of the release 1.1 build (commit ``f775f97``, ``make top-check-final``).
 
 ==========================  ================================
 Figure                      Value
@@ -532,25 +554,25 @@ must be built first, into ``build/hiz_partition/views``.
 Results
 ~~~~~~~
 
-The figures are those of the release 1.0 run's top (``make signoff`` from an empty
-build folder at commit ``7cc653b``, on partition run S's views; the final targets check
-on its routed database at commit ``02eeed3``). Timing at placement is at SS with ideal
-clocks, 5% derates and the 30 ps uncertainty.
+The figures are those of the release 1.1 build's top (``make signoff`` from an empty
+build folder at commit ``f775f97``; the final targets check on its routed database).
+Timing at placement is at SS with ideal clocks, 5% derates and the 30 ps uncertainty.
 
 ========================================  ==============================================
 Figure                                    Value
 ========================================  ==============================================
 Top cells after synthesis                 14,636, partitions and sensor as black boxes
-Top cells after placement and repair      16,739 (2,938.5 um2, 5.8% SLVT), and taps of
+Top cells after placement and repair      16,621 (2,923.7 um2, 5.6% SLVT), and taps of
                                           76.2 um2
-Top's own cells, routed                   19,793 without fill, 5.1% SLVT
+Top's own cells, routed                   20,061 without fill, 4.9% SLVT
 Die                                       589.248 x 289.44 um, aspect 2.036
 Channels                                  10.206 um
-``func`` at SS after placement            WNS +12.4 ps, TNS 0, hold +38.5 ps
-``shift`` at SS after placement           WNS +851.2 ps
-Run time                                  synthesis 15 s, placement 129 s
+``func`` at SS after placement            WNS -5.8 ps, TNS -6.0 ps, hold +38.5 ps
+``shift`` at SS after placement           WNS +844.7 ps
+Run time                                  synthesis 15 s, placement 168 s
 ========================================  ==============================================
 
-The worst ``func`` paths after placement ran from the output queue's send pointer
-copies to ``pixel_data`` (``send_copy[3]`` to ``pixel_data[108]``, +12.4 ps). The
-release run's routed figures are in the top's run record and in the README.
+The worst ``func`` path after placement ran from the reset synchronizer to
+``pixel_valid`` (-5.8 ps), with the output queue's send pointer copies to
+``pixel_data`` next (``send_copy[5]`` to ``pixel_data[193]``, -0.3 ps). After the clock
+tree the functional mode met setup by 4.8 ps. The routed figures are in the top's run record and in the README.

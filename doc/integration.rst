@@ -8,10 +8,11 @@ guide gives what you need to place the unit in the raster engine. The port behav
 is specified in the interface specification, and the floorplan chapter derives the pin
 positions and the power grid.
 
-The clock, timing, power and IR figures below come from the release run: the top at
-commit ``02eeed3``, routed and extracted, with the views and GDS of partition run S
-(commit ``7cc653b``). Both levels are signed off (``SIGNOFF PASS`` from ``signoff run`` at each level), and every figure here was read from that run's reports. Refresh every figure from the hand-off folder that you
-receive. The pin order, the supplies and the rules stay as given here.
+The clock, timing, power and IR figures below come from the release 1.1 build, which
+made both levels from an empty build folder at commit ``f775f97``, routed and
+extracted. Both levels are signed off (``SIGNOFF PASS`` from ``signoff run`` at each
+level), and every figure here was read from that build's reports. Refresh every figure
+from the hand-off folder that you receive. The pin order, the supplies and the rules stay as given here.
 
 Outline and pins
 ----------------
@@ -110,16 +111,16 @@ power run.
 ===========  ======  =========================  =========================================
 Net          Budget  Measured                   Run
 ===========  ======  =========================  =========================================
-``VDD``      1%      0.540% in the partition    sign-off of partition run S
-``VSS``      1%      0.563% in the partition    same
-``VDD``      2%      0.601% at the top          sign-off of the top, commit ``02eeed3``
-``VSS``      2%      1.240% at the top          same, worst at the sensor
+``VDD``      1%      0.640% in the partition    sign-off of the partition, commit ``f775f97``
+``VSS``      1%      0.565% in the partition    same
+``VDD``      2%      0.602% at the top          sign-off of the top, commit ``f775f97``
+``VSS``      2%      1.234% at the top          same, worst at the sensor
 ``VDD_SNS``  2%      0.111%                     same
 ===========  ======  =========================  =========================================
 
-The two levels' VDD drops add up to 1.141% of the 3% budget (``make ir-share`` on the
-two sign-off reports, which also checks that the top loads each partition with run S's
-16.552 mW). The top draws 145.2 mW on the workload at TT.
+The two levels' VDD drops add up to 1.241% of the 3% budget (``make ir-share`` on the
+two sign-off reports, which also checks that the top loads each partition with the
+partition's own 16.589 mW). The top draws 145.6 mW on the workload at TT.
 
 Clock
 -----
@@ -130,30 +131,30 @@ ps of hold uncertainty for your jitter and skew. Every port budget counts from t
 mean clock arrival at the unit's registers. Balance your tree so that the registers
 that drive and capture the unit's ports are clocked at that mean arrival.
 
-The insertion delay is as follows, in ps, all from the release run (top at commit
-``02eeed3``, partition run S at ``7cc653b``). The flow reports the clock at SS and FF
+The insertion delay is as follows, in ps, all from the release 1.1 build (commit
+``f775f97``). The flow reports the clock at SS and FF
 only (``build/hiz/reports/final_clock_ss.txt`` and ``final_clock_ff.txt``), so TT has
 only sign-off's mean arrival and the views.
 
 ======================================  =====  =====  =====  =========================
 Figure                                  SS     TT     FF     Source
 ======================================  =====  =====  =====  =========================
-Mean arrival at the registers           525.3  394.2  320.0  sign-off's reference pin
-Partition ``clk`` pin, on the worst     242.4         150.9  ``final_clock_*.txt``
+Mean arrival at the registers           498.0  374.1  304.3  sign-off's reference pin
+Partition ``clk`` pin, on the worst     237.1         147.4  ``final_clock_*.txt``
 skew path
-Setup skew on that path, with           347.8         227.2  ``final_clock_*.txt``
+Setup skew on that path, with           323.4         212.5  ``final_clock_*.txt``
 uncertainty
-Partition's own tree, least             214.8  160.9  129.7  partition views
-Partition's own tree, most              305.6  226.8  181.8  partition views
+Partition's own tree, least             210.8  157.4  126.6  partition views
+Partition's own tree, most              296.2  220.5  177.5  partition views
 ======================================  =====  =====  =====  =========================
 
-The worst skew path at SS is from ``u_return_crossbar.gen_partition[7].zmin_q[0]``,
-clocked at 574.1 ps, to ``u_partition_7/clk``. The mean arrival is that of the register
+The worst skew path at SS is from ``u_reset.partition_rst_n[0]``, clocked at 544.3 ps,
+to ``u_partition_6/clk``. The mean arrival is that of the register
 that sign-off picks as the reference, the one nearest the mean. The partition's own
 tree is the least and most clock tree path of its timing views, which start at its
-``clk`` pin. Sign-off gives a clock skew of 330.7 ps over all registers and a port skew of
-48.9 ps at FF (47.96 ps at SS, 48.7 ps at TT), within the 50 ps limit. The worst port
-register is ``u_raster_ingress.word[177]``, late of the mean.
+``clk`` pin. Sign-off gives a clock skew of 285.4 ps over all registers and a port skew of
+17.2 ps at FF (15.4 ps at SS, 14.7 ps at TT), within the 50 ps limit. The worst port
+register at FF is ``u_raster_ingress.word[212]``, late of the mean.
 
 The port budgets are the time that your side of each path may take, counted from the
 mean arrival: the latest arrival of an input after that edge, and the time that an
@@ -274,8 +275,8 @@ mode ``scan_en`` keeps a budget of 200 ps, because its buffer tree across the di
 most of the period. The timing views are written in functional mode, where ``scan_en``
 is held, so they carry no arc for it. Time ``scan_en`` from ``sdc/hiz_shift.sdc``.
 
-In the release layout (``make scan-sim`` on the final netlists of the release run,
-commit ``02eeed3``) chains 0 to 6 held 4,321 flops and shifted their pattern inverted,
+In the release layout (``make scan-sim`` on the final netlists of the release 1.1
+build, commit ``f775f97``) chains 0 to 6 held 4,321 flops and shifted their pattern inverted,
 and chain 7 held 4,322 flops and shifted it unchanged; the partition's own chain holds
 3,702. The ASAP7 scan flop has only an inverted output, so a chain's polarity follows
 its length. Take both from the flush run of the layout that you receive. The scan flops have no asynchronous reset, and the two stages of the reset
@@ -297,9 +298,9 @@ which follows the sensor's ``droop`` output two cycles later and leaves from a r
 The sensor's views in ``views/`` are placeholders: 100 ps of setup and 20 ps of hold
 on ``enable`` and ``threshold``, and a clock-to-output of 220 ps at SS and 40 ps at FF.
 On them the sensor's paths met timing in every mode at SS and FF (``make
-sensor-timing`` on the release run, commit ``02eeed3``), with a least setup slack of
-680.7 ps (``droop`` into ``droop_q``, func SS) and a least hold slack of 11.6 ps at FF
-(``threshold[0]``).
+sensor-timing`` on the release 1.1 build, commit ``f775f97``), with a least setup
+slack of 598.2 ps (``droop`` into ``droop_q``, func SS) and a least hold slack of 12.7
+ps at FF (``threshold[5]``).
 Check them again on the sensor's real views.
 
 Estimates and open items
@@ -311,23 +312,17 @@ These figures are estimates:
   partition reads at every corner.
 - The timing views carry no on-chip variation derate, because ``write_timing_model``
   leaves the constraints' ``set_timing_derate`` out. In ``make handoff`` on the release
-  run, the partition's SS view gave 410.5 ps from ``clk`` to ``scan_out`` where flat
-  timing gave 481.4 ps. Add your own 5% when you time the unit by its views.
+  1.1 build, the partition's SS view gave 394.7 ps from ``clk`` to ``scan_out`` where
+  flat timing gave 465.5 ps. Add your own 5% when you time the unit by its views.
 - The flow extracts one parasitic corner, which every corner reads.
 - Power and IR drop rest on the SRAMs' Liberty power and on the partition's own run.
 - The sensor's views are placeholders.
 
 Both levels are signed off, and ``signoff/pending`` is empty. These items stay open:
 
-- The partition's port budgets were restated from the routed release 1.0 top, and
-  the clock-tree stage's port-register balancing and the clock trim replace the clock
-  ECO of release 1.0. The release 1.1 build of commit ``032a0b4`` signed the
-  partition off with those budgets. Its top, resumed with the hold ECO stage at commit
-  ``50def53``, signed off (``SIGNOFF PASS hiz``, port skew 16.7 ps at SS, hold +5.5 ps
-  at FF) and meets every partition budget (``make budgets``), but release 1.1 is not
-  made yet: its top's ``--release`` run and hand-off are not run, and its final
-  targets check fails on one lockup latch's clock (README, Open items). The figures
-  in this guide remain release 1.0's.
+- The partition's setup margin is 0.4 ps, and the top's least partition budget margin
+  is 4.5 ps (``update_valid`` hold at FF). An ECO on either side has little room.
+- The items that stay open at release 1.1 are listed in the README (Open items).
 
 Hand-off views
 --------------
@@ -388,7 +383,8 @@ present database of the stage before it, or when the top was built on another
 partition layout or other partition views. It runs no flow stage. It keeps to 4
 threads (``HANDOFF_THREADS``), one OpenROAD session at a time. With 3 threads on the
 release 1.0 databases it took 13 minutes 50 seconds, of which the 24 sessions of the
-constraint files took about 13. The check step reads the views of each corner in
+constraint files took about 13, and on the release 1.1 build 15.5 minutes beside the
+top's sign-off. The check step reads the views of each corner in
 ``sta`` and fails on any warning or on a signal pin without a related supply, holds the
 abstracts to the netlists' ports and supplies, and prints the views'
 clock-to-output and setup arcs beside the matching paths of ``make flat-timing``, or

@@ -8,25 +8,14 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: release 1.0 is signed off at both levels (SIGNOFF PASS), at commit
-`04ec066` (tag `v1.0`).** Its release run built both levels from an empty build folder
-with `make -k -j2 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff` at commit
-`7cc653b`, and the top was resumed at its third ECO round at commit `02eeed3` for a
-clock ECO. The records are `runs/partition_outline.rst` and `runs/top_ports.rst`.
-
-Since release 1.0, main carries the work for release 1.1, which is not yet made: the
-partition's port budgets restated from the measured top, the port registers balanced in
-the top's clock-tree stage in place of the clock ECO, stand-alone hand-off constraints
-and Liberty views with supply pins, and the SLVT share of the whole unit. The release
-1.1 build runs from an empty build folder at commit `f775f97` (`make -k -j2 THREADS=8
-SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`). Its partition repeated the earlier
-1.1 partition figure for figure and is signed off (`SIGNOFF PASS hiz_partition`, 28
-passed with `--record`, 29 with `--release`). Its top is built to its final stage with
-every lockup latch on its register's clock net (func SS +37.0 ps, FF hold +6.4 ps, shift
-met at both corners, 0 routing violations), and its sign-off with `--record`, the own
-checks and the hand-off are running on it (`runs/top_ports.rst`, The release 1.1
-build). The
-RTL is frozen (design plan, RTL freeze).
+**Status: release 1.1 is signed off at both levels (`SIGNOFF PASS`, with `--record`
+and with `--release`), tag `v1.1`; its commit is in the release table below.** Both
+levels were built from an empty build folder at commit `f775f97` with `make -k -j2
+THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`, in one folder with nothing
+resumed. The commits after it change records, documents, own check targets and the
+hand-off's input check only, none of them an input of a flow stage. The records are
+`runs/partition_outline.rst` and `runs/top_ports.rst` (each under The release 1.1
+build). The RTL is frozen (design plan, RTL freeze).
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -37,37 +26,37 @@ placed pictures are `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
 
 ## Targets and results
 
-Every figure is from the release 1.0 run (partition run S at commit `7cc653b`, top at
-commit `02eeed3`, own checks on those final databases) unless the row names another.
-Sign-off figures are from `signoff run --record` (`runs/signoff.csv`).
+Every figure is from the release 1.1 build (commit `f775f97`, both levels, own checks
+on its final databases) unless the row names another. Sign-off figures are from
+`signoff run --record` (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C | 1.0 GHz, setup met at sign-off | partition +5.7 ps; top +28.8 ps | sign-offs |
-| Scan shift | 200 MHz | partition and top setup met in shift at SS and FF (top +905.3 ps) | sign-offs |
+| Core clock, func, SS 0.63 V 100 C | 1.0 GHz, setup met at sign-off | partition +0.4 ps; top +37.0 ps | sign-offs |
+| Scan shift | 200 MHz | setup met in shift at SS and FF at both levels (partition +1,307.4 ps, top +908.8 ps at SS) | sign-offs |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's constraints; sign-off's sdc check passes | sign-offs |
-| Hold, every mode and corner | met | partition +10.0 ps at FF; top +5.8 ps at FF | sign-offs |
-| Full scan, clock gating | every flop on a chain | 8 top chains of 4,321 or 4,322 flops through the partitions, 3,702 in the partition, flushed in simulation | `make scan-sim`, final targets check |
-| Input delay | 400 ps raster, 550 ps depth return | top constraints, met: the top's setup slack is positive on every input | top sign-off |
-| Output delay | 450 ps pixel, 500 ps alarm | top constraints, met in the same way | top sign-off |
+| Hold, every mode and corner | met | partition +9.1 ps at FF; top +6.4 ps at FF, +13.6 ps at TT | sign-offs |
+| Full scan, clock gating | every flop on a chain | 8 top chains of 4,321 flops (chain 7 4,322) through the partitions, 3,702 in the partition, flushed in simulation; every chain whole with its lockup latches, 4,953 of 4,953 top scan flops | `make scan-sim`, `make top-check-final` |
+| Input delay | 400 ps raster, 550 ps depth return | in the top's constraints, met: setup +37.0 ps on `depth0_data[4]`, hold met on every input | top sign-off |
+| Output delay | 450 ps pixel, 500 ps alarm | in the top's constraints, met: output setup +58.0 ps, output hold +68.7 ps at FF | top sign-off |
 | Query latency | at most 11 cycles | 10 | sign-off bench |
 | Throughput | 256 pixels tested per cycle | 256 | sign-off bench |
-| Partition outline | one outline placed eight times, 53% utilization, aspect within 1.3:1, M1-M6 | 136.674 x 115.83 um, 53.1% utilization, aspect 1.18, M1 to M6 | partition final targets check |
-| Top outline | about 2:1, channels at most 12 um, signals up to M7 | 589.248 x 289.44 um, aspect 2.036, channels 10.206 um, signals up to M7 | top final targets check |
-| South edge | depth return, raster input, pixel output, west to east, bits ascending | in that order, bits ascending | top final targets check |
-| SLVT | at most 28% of cells | top's own cells 5.1% of 19,793; partition 16.3% of 43,640; unit (top and eight partitions) 15.7% of 368,913 | `make vt-share` on the release 1.0 netlists |
-| Sensor | 24 x 36 um black box, 4 um keep-out with no cells and no M1-M3 routing | placed in the band, no cell and no M1-M3 wire within 4 um, blockage and obstructions on M1-M3 | top final targets check |
-| Sensor interface | 100 ps setup, 20 ps hold; outputs 220 ps at SS, held 40 ps at FF; every mode at both corners | met in func and shift at SS and FF: least setup slack 680.7 ps, least hold slack 11.6 ps | `make sensor-timing` |
-| Sensor supply | own bump, kept apart from VDD, in LVS too | VDD_SNS reaches only the sensor and shares no shape with VDD; LVS clean | top final targets check, top sign-off |
-| IR drop | 3% on VDD, 2% on VDD_SNS, 2.5 mW per SRAM | VDD 1.141% over both levels; VDD_SNS 0.111% | `make ir-share` (estimate) |
-| Partition port budgets | met by both sides | the partition meets the 1.0 budgets; the top missed two of them (see Open items) | partition sign-off; `make budgets` |
-| Flat timing, both levels | met | func SS setup +5.7 ps, hold +15.2 ps; FF setup +175.6 ps, hold +6.4 ps | `make flat-timing` |
-| Port skew, clock slew | 50 ps at every corner; 60 ps at TT | partition 36.5 ps, 48.6 ps; top 48.9 ps at FF, 51.4 ps | sign-offs |
+| Partition outline | one outline placed eight times, 53% utilization, aspect within 1.3:1, M1-M6 | 136.674 x 115.83 um, 53.2% utilization, aspect 1.18, M1 to M6 | `make partition-check-final` |
+| Top outline | about 2:1, channels at most 12 um, signals up to M7 | 589.248 x 289.44 um, aspect 2.036, channels 10.206 um, signals up to M7 | `make top-check-final` |
+| South edge | depth return, raster input, pixel output, west to east, bits ascending | in that order, bits ascending | `make top-check-final` |
+| SLVT | at most 28% of cells | top's own cells 4.9% of 20,061; partition 15.8% of 43,944; unit (top and eight partitions) 15.2% of 371,613 | `make vt-share` |
+| Sensor | 24 x 36 um black box, 4 um keep-out with no cells and no M1-M3 routing | in the band, no cell and no M1 to M3 supply wire within 4 um, placement blockage and M1 to M3 obstructions over the keep-out | `make top-check-final` |
+| Sensor interface | 100 ps setup, 20 ps hold; outputs 220 ps at SS, held 40 ps at FF; every mode at both corners | met in func and shift at SS and FF: least setup slack 598.2 ps (`droop`, func SS), least hold slack 12.7 ps (`threshold[5]`, FF) | `make sensor-timing` |
+| Sensor supply | own bump, kept apart from VDD, in LVS too | `VDD_SNS` reaches only the sensor and shares no shape with `VDD`; LVS clean | `make top-check-final`, top sign-off |
+| IR drop | 3% on VDD, 2% on VDD_SNS, 2.5 mW per SRAM | VDD 1.241% over both levels (partition 0.640%, top 0.602%); VSS 1.234% at the top; VDD_SNS 0.111% | `make ir-share` (estimate) |
+| Partition port budgets | met by both sides | the partition is signed off against them; the top meets every pin group at SS and FF in both modes, least margin 4.5 ps (`update_valid` hold at FF) | partition sign-off; `make budgets-final` |
+| Flat timing, both levels | met | func SS setup +0.4 ps, hold +24.8 ps; FF setup +199.9 ps, hold +6.4 ps; shift met at both corners | `make flat-timing` |
+| Port skew, clock slew | 50 ps at every corner (40 ps asked of release 1.1); 60 ps at TT | partition 37.7, 27.5, 22.1 ps at SS, TT, FF, slew 52.3 ps; top 15.4, 14.7, 17.2 ps, slew 40.1 ps | sign-offs |
 | Slew | Liberty and constraints | no pin over at either level | sign-offs |
-| Mutants | 85% and 70% | passes at both levels | sign-offs |
-| Power | recorded | partition 16.552 mW, top 145.2 mW | sign-offs (estimate) |
+| Mutants | 85% and 70% | partition 93.3% and 90%; top 96.7% and 95% | sign-offs |
+| Power | recorded | partition 16.589 mW, top 145.6 mW with each partition at 16.589 mW | sign-offs (estimate) |
 | DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed); top PASS (29 passed) | sign-offs |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, «TOPREL» with `--release`) | sign-offs |
 
 Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
 the partition's views, so they are estimates.
@@ -77,15 +66,19 @@ the partition's views, so they are estimates.
 | Release | Commit | Tag | Layouts made at |
 |---|---|---|---|
 | 1.0 | `04ec066` | `v1.0` | partition `7cc653b`, top `02eeed3` |
+| 1.1 | «RELCOMMIT» | `v1.1` | both levels `f775f97`, from an empty build folder |
 
 A tag does not travel with every copy of the repository, so each release is named by its
-commit. The layouts of release 1.0 were made at the commits in the table, whose flow
-files `04ec066` keeps unchanged except the `Makefile`'s ordering of the sensor check
-after flat timing. `make handoff HANDOFF_TOP_RUN=02eeed3 HANDOFF_PARTITION_RUN=7cc653b`
-builds the hand-off folder from those final databases (`doc/integration.rst`, Hand-off
-views). Nothing built is committed, so the folder must be rebuilt with `make signoff`
-from the release commit, which takes about four hours at 8 threads on a 15-core
-machine.
+commit. The layouts of release 1.1 were made at `f775f97`, whose flow stages the
+release commit keeps unchanged. `make handoff HANDOFF_TOP_RUN=f775f97
+HANDOFF_PARTITION_RUN=f775f97` builds the hand-off folder from those final databases
+(`doc/integration.rst`, Hand-off views); on the release build it wrote 33 files in 15.5
+minutes at 3 threads beside the top's sign-off, and every stand-alone constraint file
+timed every port group as the signed constraints do (0.000 ps apart). Nothing built is
+committed, so the folder must be rebuilt with `make signoff` from the release commit,
+which took about 6 hours 10 minutes at 8 threads on a 15-core machine (partition 1.7
+hours with its sign-off beside the top, top 3.8 hours, then the top's sign-off, 38
+minutes).
 
 ## Building and testing
 
@@ -141,26 +134,23 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Release 1.1 is not yet made, and the targets above are release 1.0's. The top of
-  the release build of `f775f97` is built to its final stage; its sign-off, `--release`
-  run, own checks and hand-off had not ended when this was written.
-- The earlier 1.1 top (`032a0b4` to the trim, `50def53` from the hold ECO, in a build
-  folder lost with its machine) signed off with `--record` (`SIGNOFF PASS hiz: 29
-  passed`), but was made at two commits, and its final targets check failed on the
-  lockup latch behind `u_depth_channel_0.arrival_tile[0]`, which the clock-tree stage
-  had hung on another trunk tap than its register (design review, L1). The fix is in
-  `f775f97`; on the release build's `4_cts.odb` the final targets check finds every
-  chain whole (4,953 of 4,953 scan flops).
-- A review of that fix (design review, L2 to L6) left two items open. The move of stray
-  registers could still put a free register on another tap than its latch (L2, not seen
-  in the release build's tree), and scan stitching and the trunk take a flop's quarter
-  at different stages (L5, no chain hop across clock roots in the release build).
-- The partition's setup margin is 0.4 ps in the 1.1 builds (2.5 ps in run T, 5.7 ps in
-  release 1.0): its third ECO round passes a database that meets timing on unchanged,
-  with no margin kept.
+- A review of the lockup-latch fix (design review, L2 to L6) left two items open. The
+  move of stray registers could still put a free register on another tap than its
+  latch (L2; not seen in the release build, whose three moves stayed inside gated
+  branches), and scan stitching and the trunk take a flop's quarter at different
+  stages (L5; no chain hop across clock roots in the release build). The final targets
+  check would find the first on a final database.
+- The partition's setup margin is 0.4 ps (2.5 ps in run T, 5.7 ps in release 1.0): its
+  third ECO round passes a database that meets timing on unchanged, with no margin
+  kept. The top's least budget margin is 4.5 ps (`update_valid` hold at FF).
 - The clock trim keeps its swaps while hold stays within 0.5 ps of what it was, so it
   keeps them on a database that already misses hold, as in the release build (hold
-  -5.5 ps before the trim, -5.6 ps after), and the hold ECO stage after it mends hold
+  -5.5 ps before the trim, -5.6 ps after). The hold ECO stage after it mends hold
   (design review P6).
+- The hand-off of the release build was written from the clone at `f775f97` with the
+  hand-off input check of a later commit (the old check did not know the hold ECO
+  stage), so its manifest gives `f775f97+uncommitted`.
+- `make top-lockup-guard-bad` and `make top-lockup-trunk-bad` need a placed top, so CI
+  does not run them; they ran on the release build's placement.
 - Every timing view rests on the typical-only SRAM Liberty, so its figures, power and
   IR drop are estimates.
