@@ -531,6 +531,28 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after six passes of the hold ECO stage's reroute
      - 
      - ``top_ports.rst``
+   * - partition, release 1.1 (the build of ``f775f97``)
+     - ``f775f97``
+     - partition
+     - final, views, ``signoff run --record`` and ``--release`` (SIGNOFF PASS)
+     - +0.4 (sign-off)
+     - 0
+     - 9.1 (FF)
+     - 0
+     - 0 after ten passes, and after each ECO round
+     - 5,428.7
+     - ``partition_outline.rst``
+   * - top, release 1.1 (the build of ``f775f97``)
+     - ``f775f97``
+     - top
+     - final, ``signoff run --record`` and ``--release`` (SIGNOFF PASS)
+     - +37.0 (sign-off)
+     - 0
+     - 6.4 (FF)
+     - 0
+     - 0 after five passes, and after each ECO round and the hold ECO stage
+     - 3,260.1
+     - ``top_ports.rst``
 
 CI runs
 -------
