@@ -733,7 +733,8 @@ full. L2 to L6 are that review's findings.
        stopping on a latch clocked from the branch that it feeds.
      - release 1.1 build (commit ``f775f97``): the clock-tree stage found its 121
        latches on their registers' clock nets, and the final targets check passes
-       every chain on ``4_cts.odb`` (4,953 of 4,953 scan flops)
+       every chain on ``4_cts.odb`` and on the final database (4,953 of 4,953 scan
+       flops; 56 targets met)
    * - L2
      - The move of stray registers (``hang_stray_registers``) groups the free leaves
        of all four taps as one, so a free register more than 20 um from its driver
@@ -743,8 +744,8 @@ full. L2 to L6 are that review's findings.
      - Group free leaves by their tap, and never move a register that launches into
        a latch to another root. Not taken in release 1.1, whose clock-tree stage
        moved three registers, all inside gated branches.
-     - release 1.1 build: the final targets check walks every chain and compares
-       each latch's clock root with its register's
+     - release 1.1 build: the final targets check, which compares each latch's
+       clock root with its register's, passes every chain on the final database
    * - L3
      - The guard compares clock nets, so it holds only before the tree builder
        buffers the taps. On ``4_cts.odb`` 8 of the 121 latches hang on another leaf
