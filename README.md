@@ -56,7 +56,7 @@ on its final databases) unless the row names another. Sign-off figures are from
 | Mutants | 85% and 70% | partition 93.3% and 90%; top 96.7% and 95% | sign-offs |
 | Power | recorded | partition 16.589 mW, top 145.6 mW with each partition at 16.589 mW | sign-offs (estimate) |
 | DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, «TOPREL» with `--release`) | sign-offs |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, 30 with `--release`) | sign-offs |
 
 Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
 the partition's views, so they are estimates.
@@ -66,7 +66,7 @@ the partition's views, so they are estimates.
 | Release | Commit | Tag | Layouts made at |
 |---|---|---|---|
 | 1.0 | `04ec066` | `v1.0` | partition `7cc653b`, top `02eeed3` |
-| 1.1 | «RELCOMMIT» | `v1.1` | both levels `f775f97`, from an empty build folder |
+| 1.1 | the commit tagged `v1.1` | `v1.1` | both levels `f775f97`, from an empty build folder |
 
 A tag does not travel with every copy of the repository, so each release is named by its
 commit. The layouts of release 1.1 were made at `f775f97`, whose flow stages the
