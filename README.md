@@ -9,7 +9,7 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `droop_sensor`, which is a black box.
 
 **Status: release 1.1 is signed off at both levels (`SIGNOFF PASS`, with `--record`
-and with `--release`), tag `v1.1`; its commit is in the release table below.** Both
+and with `--release`), commit `40012bd` (tag `v1.1`).** Both
 levels were built from an empty build folder at commit `f775f97` with `make -k -j2
 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`, in one folder with nothing
 resumed. The commits after it change records, documents, own check targets and the
@@ -66,7 +66,7 @@ the partition's views, so they are estimates.
 | Release | Commit | Tag | Layouts made at |
 |---|---|---|---|
 | 1.0 | `04ec066` | `v1.0` | partition `7cc653b`, top `02eeed3` |
-| 1.1 | the commit tagged `v1.1` | `v1.1` | both levels `f775f97`, from an empty build folder |
+| 1.1 | `40012bd` | `v1.1` | both levels `f775f97`, from an empty build folder |
 
 A tag does not travel with every copy of the repository, so each release is named by its
 commit. The layouts of release 1.1 were made at `f775f97`, whose flow stages the
