@@ -11,8 +11,10 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 **Status: release 1.1 is signed off at both levels (`SIGNOFF PASS`, with `--record`
 and with `--release`), commit `40012bd` (tag `v1.1`).** Both
 levels were built from an empty build folder at commit `f775f97` with `make -k -j2
-THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`, in one folder with nothing
-resumed. The commits after it change records, documents, own check targets and the
+THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`, in one folder with no stage resumed. The make file
+was stopped as it started the top's sign-off, which was then run by hand with 8 jobs
+beside `make own-checks` and `make handoff`, and the `--release` run of each level
+followed its `--record` run in a folder of its own. The commits after it change records, documents, own check targets and the
 hand-off's input check only, none of them an input of a flow stage. The records are
 `runs/partition_outline.rst` and `runs/top_ports.rst` (each under The release 1.1
 build). The RTL is frozen (design plan, RTL freeze).
@@ -33,7 +35,7 @@ on its final databases) unless the row names another. Sign-off figures are from
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, func, SS 0.63 V 100 C | 1.0 GHz, setup met at sign-off | partition +0.4 ps; top +37.0 ps | sign-offs |
-| Scan shift | 200 MHz | setup met in shift at SS and FF at both levels (partition +1,307.4 ps, top +908.8 ps at SS) | sign-offs |
+| Scan shift | 200 MHz | setup and recovery met in shift at SS and FF at both levels; least at SS: top +908.8 ps (`rst_n` recovery; register setup +1,973.8 ps), partition +1,307.4 ps (final stage) | sign-offs |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's constraints; sign-off's sdc check passes | sign-offs |
 | Hold, every mode and corner | met | partition +9.1 ps at FF; top +6.4 ps at FF, +13.6 ps at TT | sign-offs |
 | Full scan, clock gating | every flop on a chain | 8 top chains of 4,321 flops (chain 7 4,322) through the partitions, 3,702 in the partition, flushed in simulation; every chain whole with its lockup latches, 4,953 of 4,953 top scan flops | `make scan-sim`, `make top-check-final` |
