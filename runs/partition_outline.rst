@@ -303,15 +303,15 @@ commit ``8a9ea03``; the first round ran at commit ``596bd1d`` without the repair
 setup margin, which the second round had at 30 ps). Each round's router converged
 with no violation left.
 
-======  ===========================  ==========================  =========  ======
-Round   Before (func, SS and FF)     After repair, estimated     Nets       Time
-======  ===========================  ==========================  =========  ======
-1       setup -48.0 ps (TNS -807.6), setup +0.2, hold +1.2,      135        915 s
-        hold +1.2, 130 slew misses   36 slew misses
-2       setup -26.6 ps (TNS -538.4), setup +9.9 (the repair      267        976 s
-        hold +1.7, 33 slew misses    stopped at RSZ-0074),
-                                     28 slew misses
-======  ===========================  ==========================  =========  ======
+======  =============================  ==========================  =========  ======
+Round   Before (func, SS and FF)       After repair, estimated     Nets       Time
+======  =============================  ==========================  =========  ======
+1       setup -48.0 ps (TNS -807.6),   setup +0.2, hold +1.2,      135        915 s
+        hold +1.2, 130 slew misses     36 slew misses
+2       setup -26.6 ps (TNS -538.4),   setup +9.9 (the repair      267        976 s
+        hold +1.7, 33 slew misses      stopped at RSZ-0074),
+                                       28 slew misses
+======  =============================  ==========================  =========  ======
 
 The final stage's timing, one corner and mode a session on the final SPEF:
 
@@ -433,7 +433,7 @@ to their far loads took the count to 0 on the estimate for the new nets. Commit
 Run N was not signed off.
 
 Run O: hold repair within the setup margin, wider budgets, slew on the extracted parasitics
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run O (commit ``1a7792a`` from the clock-tree stage, its ECO rounds at ``bbf8988``, 8
 threads) took run N's placement with the budgets of trial 8 (floorplan chapter, Port
