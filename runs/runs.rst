@@ -595,4 +595,6 @@ Commit          Setting                                         Time (minutes)
 ``f775f97``     clean clone, empty home folder, ``THREADS=4     17.6
                 SIGNOFF_JOBS=3``, the release build's 8-thread
                 partition flow beside it
+``80cccc4``     clean clone, empty home folder, ``THREADS=4     14.8
+                SIGNOFF_JOBS=4``, idle machine
 ==============  ==============================================  ================

@@ -89,9 +89,9 @@ tool's lock, design, bench, coverage and mutant checks, places the partition and
 its constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `f775f97` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3` beside the
-release build's 8-thread partition flow, gave 12 passed, 0 failed in 17.6 minutes; the
-earlier figures are in the run table (`runs/runs.rst`).
+commit `80cccc4` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=4` on an
+otherwise idle machine, gave 12 passed, 0 failed in 14.8 minutes; the earlier figures
+are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
