@@ -59,6 +59,7 @@
       "+test=clear",
       "+test=config",
       "+test=fill",
+      "+test=bank_rate",
       "+test=reset",
       "+test=epoch",
       "+test=sensor",

@@ -787,3 +787,34 @@ full. L2 to L6 are that review's findings.
      - The damage targets write databases of their own. The partition latches are
        checked by the final targets check. Taken for the targets.
      - final targets check
+
+Bank rate with returns
+~~~~~~~~~~~~~~~~~~~~~~
+
+B1 came from a simulation of the partition alone, after release 1.1, with writing
+queries on one bank in alternate cycles and returns to the same bank in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The engine picked write-back entries and returns of its bank with one
+       round-robin pointer. Writing queries in alternate cycles leave the bank exactly
+       one free cycle for each write-back, so every return read and written there took
+       two cycles that write-backs needed, and the backlog grew while the stream
+       lasted. The reserve counted only the returns in flight, so ``hold`` rose and
+       issue stopped (59 edges into the stream in the directed case at 48 entries),
+       and at the top words lost the fixed latency.
+     - serious
+     - The engine picks a write-back ahead of any return, and serves a held write-back
+       ahead of a merged word, so that a return takes at most its read cycle from
+       write-backs. The reserve is ``K + 4``, derived in the partition chapter (Derivation
+       of the reserve). Taken.
+     - ``bank_rate``; ``make bank-rate-sim``, which fails on the old engine and on a
+       reserve of ``K + 3``

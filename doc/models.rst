@@ -282,7 +282,7 @@ The cases above were taken into the specification as follows.
   reach an entry while the engine works on it already has the rule that the models
   follow: an entry that an update reaches at the edge of its write is not freed. The
   first two counterexamples came from an earlier version of that chapter.
-- ``K`` and the reserve. The partition chapter derives ``K`` = 7 and a reserve of 8 from
+- ``K`` and the reserve. The partition chapter derives ``K`` = 7 and a reserve of 11 from
   the RTL's register stages, which register ``hold`` in the partition and again in the
   top. The pipeline model has no such registers, so its ``K`` is 5 and its reserve 6. The
   model confirms the rule that the reserve must exceed ``K``, also because a return and a

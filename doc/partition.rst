@@ -140,15 +140,21 @@ The engine
 
 In each cycle the engine may use every bank that no query reads and no clear walk
 writes. Each bank has its own engine, which holds one operation, picked from the
-entries of its bank by a round-robin pointer. A full entry is written, and becomes free
+entries of its bank. A full entry is picked ahead of any partial entry, and a round-robin
+pointer chooses among the entries of one kind. A full entry is written, and becomes free
 at that edge. A partial entry is read, and becomes reading.
 
 The engine keeps the read result itself instead of returning it to the entry. At the
 read it captures the entry's pending word, in the next cycle it merges the SRAM word
 into it, and it holds the merged word until the bank is free again, then writes it.
-This avoids a merge port and a 58-bit minimum in every entry. The bank serves the
-merged word first, then the held operation. A bank has at most one read in flight, so
-at most one entry of a bank is reading.
+This avoids a merge port and a 58-bit minimum in every entry. The bank serves a held
+write first, then the merged word, then a held read. A bank has at most one read in
+flight, so at most one entry of a bank is reading.
+
+Returns therefore use only the bank cycles that write-backs leave, apart from one read.
+A read is picked only while no write-back of its bank waits, and it can delay the next
+write-back by one bank cycle. The merged word then waits for a cycle in which the engine
+holds no write, and no new read is picked before it is written.
 
 An update may reach an entry while the engine works on it:
 
@@ -178,7 +184,8 @@ the pipeline cannot stop. A number of entries, the reserve, is kept for write-ba
 partition takes a return only while more than the reserve is available. The partition
 raises ``hold`` while ``K`` or fewer entries are available, where ``K`` is the number of
 queries that can still reach write-back after ``hold`` has been computed. The reserve is
-larger than ``K``, so returns alone never raise ``hold``.
+larger than ``K`` by the entries that write-backs can still take after the last return,
+so returns never raise ``hold`` while the queries keep to the rate of their banks.
 
 An available entry is a free entry that no return already taken in has claimed. In the
 cycle that ends at edge ``s``, the partition computes
@@ -218,7 +225,7 @@ Sampled at   Where the query is while ``hold`` is computed
 ``h+3``      loaded by the top at ``h+2``, with its copy still low
 ===========  ============================================================
 
-That gives ``K`` = 7, and the reserve is ``K + 1`` = 8.
+That gives ``K`` = 7.
 
 The bound holds because ``available - committed`` never falls below zero, where
 ``committed`` counts the write-backs of the seven queries above. From one cycle to the
@@ -226,9 +233,34 @@ next, ``available`` falls by at most one for a write-back and one for a newly ac
 return, and ``committed`` gains at most one query. A new query is admitted only when
 ``available > K``, which leaves room for it and the seven before it. A new return is
 admitted only when ``available > reserve``, and the reserve is larger than ``K``, so
-``available >= 9`` leaves room for the return, the new query and the seven before it.
+``available >= 12`` leaves room for the return, the new query and the seven before it.
 An assertion in the table checks that a write-back or a return that needs a free entry
 always finds one.
+
+Derivation of the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserve must keep ``hold`` low while the queries keep to the rate that their banks
+sustain, which is at most one query to a bank in any two consecutive cycles. After the
+edge at which the partition takes its last return, ``available`` can still fall, because
+write-back entries can be allocated faster than the engines write them:
+
+- A write-back entry reaches the table at ``e+4`` and is written at ``e+6`` at the
+  earliest, so with a query in every cycle, spread over the banks, two or three
+  write-back entries wait at once.
+- A return read that was picked while no write-back of its bank waited delays that
+  bank's next write-back by one bank cycle. On a bank that queries use in alternate
+  cycles the delay persists until the queries stop, because every other cycle of that
+  bank is needed by a write-back.
+
+Together these take at most three entries more than were taken at the edge of the last
+return. This bound comes from simulation, not from a proof. In 40 stress runs of the
+partition bench (writing queries on random banks with no bank in two consecutive
+cycles, returns in every cycle, seeds 1 to 20 at 32 and 48 entries), ``available`` fell
+three entries below the reserve in three runs and never further. With a reserve of
+``K + 3`` the same runs raised ``hold`` in five. The reserve is therefore ``K + 4`` = 11,
+which keeps ``available`` at ``K + 1`` or above, and the partition takes a return only
+while 12 or more entries are available.
 
 Bank rate
 ~~~~~~~~~
@@ -246,10 +278,12 @@ in every cycle from an empty table, the write-back of the query sampled at
 ``e0 + UPDATE_ENTRIES - K - 1`` leaves ``K`` entries, so the ``hold`` register rises at
 edge ``e0 + UPDATE_ENTRIES - K + 4`` (``e0 + 29`` for 32 entries), where ``e0`` is the
 edge that samples the first query. After that the pattern settles to one
-query every two cycles. Queries on one bank in alternate cycles never raise ``hold``.
-A return to a new word costs two cycles of its bank (a read and a write), so returns on
-a bank that queries use heavily reach the reserve sooner. They then wait in the
-ingress, and the query rate stays as it is.
+query every two cycles. Queries on one bank in alternate cycles never raise ``hold``,
+with or without returns. A return to a new word costs two cycles of its bank (a read
+and a write). On a bank that writing queries use in alternate cycles every free cycle is
+needed by a write-back, so returns to that bank stay in the table until the queries
+stop. The table then reaches the reserve, later returns wait in the ingress, and the
+query rate stays as it is.
 
 Clear walk
 ----------

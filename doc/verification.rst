@@ -255,6 +255,14 @@ findings are those of the design review document.
        to new words of that bank in every cycle, in two placements; each written tile is
        queried again below its bound. Probes.
      - R2, R3
+   * - ``bank_rate``
+     - Clear, then 2,400 blocks back to back with all four tiles active, every other
+       block on new words of one bank of the north row and the blocks between in that
+       row's other banks. The depth unit returns every written tile on both channels as
+       soon as it holds a credit. Issue must never stop, every word must be accepted in
+       its cycle with a latency of 10, and returns must wait in a full ingress. Then the
+       same stream without returns as a control, and probes.
+     - B1
    * - ``reset``
      - ``rst_n`` asserted in mid-traffic with words in the unit, returns in the ingress
        and words on the way to the depth unit. A raster word stays offered through reset,
@@ -414,6 +422,14 @@ Target              Check                                                  Bad i
                     SS and FF, boundary paths reported apart
 ``sensor-timing``   every path to and from the sensor, top alone and       ``droop_sensor_late_enable_ss.lib``
                     flat, in every mode at both corners
+``bank-rate-sim``   the partition alone in Verilator: writing queries in   ``bank_rate_shared_pick.patch``
+                    alternate cycles on one bank with returns to that      (one pick for write-backs and
+                    bank in every cycle (48 entries), and random writing   returns, reserve ``K + 1``),
+                    queries with no bank in two consecutive cycles and     ``bank_rate_reserve_k3.patch``
+                    returns in every cycle (32 and 48 entries, seeds 1     (reserve ``K + 3``, seed 1 at
+                    to 3); ``hold`` must stay low, every verdict matches   48 entries)
+                    a small model, and every half-word is probed after
+                    the stream
 ``ir-share``        partition and top drop on VDD at most 3% together,     ``ir_top_over_budget.json``,
                     VDD_SNS at most 2%, from the sign-off reports, and     ``ir_top_no_sensor_drop.json``,
                     the top's ``macro_mw`` for the partition equal to      ``ir_top_load_stale.toml`` (a

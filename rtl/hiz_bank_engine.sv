@@ -47,7 +47,8 @@ module hiz_bank_engine #(
     // Find the entries waiting for this bank
     logic [ENTRIES-1:0] partial;
     logic [ENTRIES-1:0] full;
-    logic [ENTRIES-1:0] waiting;
+    logic [ENTRIES-1:0] waiting_full;
+    logic [ENTRIES-1:0] waiting_partial;
     logic               pipe_idle;
 
     // Allow a new read only while no read is held or in flight, judged from registers
@@ -62,43 +63,69 @@ module hiz_bank_engine #(
         assign held = op_select[i];
         assign partial[i] = mine && (entry_state[i] == Partial);
         assign full[i] = mine && (entry_state[i] == Full);
-        assign waiting[i] = !held && (full[i] || (partial[i] && pipe_idle));
+        assign waiting_full[i] = !held && full[i];
+        assign waiting_partial[i] = !held && partial[i] && pipe_idle;
     end
 
-    // Pick one by round robin, starting above the last pick. Both picks are made in
-    // parallel and the masked one wins when it finds an entry.
+    // Pick a write-back ahead of any return, so that returns use only the bank cycles
+    // that write-backs leave. Each class is picked by round robin from above the last
+    // pick, with all four picks made in parallel to keep the class choice off the chain.
     logic [ENTRIES-1:0] priority_mask;
-    logic [ENTRIES-1:0] waiting_above;
-    logic [ENTRIES-1:0] pick_low;
-    logic [ENTRIES-1:0] pick_low_above;
-    logic [ENTRIES-1:0] pick_high;
-    logic [ENTRIES-1:0] pick_high_above;
+    logic [ENTRIES-1:0] full_above;
+    logic [ENTRIES-1:0] partial_above;
+    logic [ENTRIES-1:0] full_low;
+    logic [ENTRIES-1:0] full_low_above;
+    logic [ENTRIES-1:0] full_high;
+    logic [ENTRIES-1:0] full_high_above;
+    logic [ENTRIES-1:0] partial_low;
+    logic [ENTRIES-1:0] partial_low_above;
+    logic [ENTRIES-1:0] partial_high;
+    logic [ENTRIES-1:0] partial_high_above;
     logic [ENTRIES-1:0] pick;
     logic [ENTRIES-1:0] pick_above;
-    logic               use_high;
+    logic               any_full;
     logic               pick_valid;
-    logic               pick_full;
     logic               op_load;
 
-    assign waiting_above = waiting & priority_mask;
+    assign full_above = waiting_full & priority_mask;
+    assign partial_above = waiting_partial & priority_mask;
 
-    hiz_first_set #(.WIDTH(ENTRIES)) u_pick_high (
-        .request (waiting_above),
-        .first   (pick_high),
-        .above   (pick_high_above)
+    hiz_first_set #(.WIDTH(ENTRIES)) u_full_high (
+        .request (full_above),
+        .first   (full_high),
+        .above   (full_high_above)
     );
 
-    hiz_first_set #(.WIDTH(ENTRIES)) u_pick_low (
-        .request (waiting),
-        .first   (pick_low),
-        .above   (pick_low_above)
+    hiz_first_set #(.WIDTH(ENTRIES)) u_full_low (
+        .request (waiting_full),
+        .first   (full_low),
+        .above   (full_low_above)
     );
 
-    assign use_high = |waiting_above;
-    assign pick = use_high ? pick_high : pick_low;
-    assign pick_above = use_high ? pick_high_above : pick_low_above;
-    assign pick_valid = |waiting;
-    assign pick_full = use_high ? |(pick_high & full) : |(pick_low & full);
+    hiz_first_set #(.WIDTH(ENTRIES)) u_partial_high (
+        .request (partial_above),
+        .first   (partial_high),
+        .above   (partial_high_above)
+    );
+
+    hiz_first_set #(.WIDTH(ENTRIES)) u_partial_low (
+        .request (waiting_partial),
+        .first   (partial_low),
+        .above   (partial_low_above)
+    );
+
+    assign any_full = |waiting_full;
+    assign pick_valid = any_full || (|waiting_partial);
+
+    always_comb begin
+        if (any_full) begin
+            pick = (|full_above) ? full_high : full_low;
+            pick_above = (|full_above) ? full_high_above : full_low_above;
+        end else begin
+            pick = (|partial_above) ? partial_high : partial_low;
+            pick_above = (|partial_above) ? partial_high_above : partial_low_above;
+        end
+    end
 
     assign op_load = !op_valid || op_go;
 
@@ -110,7 +137,7 @@ module hiz_bank_engine #(
             priority_mask <= '0;
         end else if (op_load) begin
             op_valid <= pick_valid;
-            op_write <= pick_full;
+            op_write <= any_full;
             op_select <= pick;
             if (pick_valid) begin
                 priority_mask <= pick_above;
@@ -134,10 +161,12 @@ module hiz_bank_engine #(
 
     assign op_partial = |(op_select & partial);
 
-    // Give the bank to a query or the walk first, then to a merged word, then to the op
+    // Give the bank to a query or the walk first, then to a held write-back, then to a
+    // merged word, then to a held read. A merged word waits behind write-backs, so that
+    // a return takes at most its read cycle from them.
     assign bank_free = !query_read && !walk_write;
-    assign merged_go = bank_free && merged_valid;
-    assign op_go = bank_free && !merged_valid && op_valid;
+    assign merged_go = bank_free && merged_valid && !(op_valid && op_write);
+    assign op_go = bank_free && op_valid && (op_write || !merged_valid);
     assign read_go = op_go && !op_write;
     assign write_go = op_go && op_write;
 

@@ -48,9 +48,10 @@ module hiz_update_table #(
 );
 
     // Set hold at seven available entries, one per query that can still write back
-    // after hold is computed, and keep one more for write-backs when taking returns
+    // after hold is computed. Stop taking returns four entries above that, because
+    // write-backs can still outrun the engines by three entries after the last return.
     localparam int HoldLimit = 7;
-    localparam int Reserve = HoldLimit + 1;
+    localparam int Reserve = HoldLimit + 4;
     localparam int CountWidth = $clog2(ENTRIES + 1) + 1;
 
     localparam logic [1:0] Free = 2'd0;

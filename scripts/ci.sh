@@ -11,7 +11,7 @@ mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
 
 # Check that every tool is installed before spending time
-for tool in signoff openroad yosys verilator iverilog sta make python3 tclsh; do
+for tool in signoff openroad yosys verilator iverilog sta make python3 tclsh patch; do
     if ! command -v "$tool" >/dev/null; then
         echo "ci: missing tool $tool"
         exit 1
@@ -71,11 +71,21 @@ flow_checks() {
     after top_floorplan top_check_bad make top-check-bad THREADS="$THREADS" VIEWS_FROM=3_place
 }
 
+# Partition bank rate with returns, on the RTL and on the engine before its
+# write-backs came first
+rate_checks() {
+    step bank_rate make bank-rate-sim
+    step bank_rate_bad make bank-rate-sim-bad
+    step bank_rate_reserve_bad make bank-rate-sim-reserve-bad
+}
+
 function_checks &
 function_pid=$!
 flow_checks &
 flow_pid=$!
-wait "$function_pid" "$flow_pid"
+rate_checks &
+rate_pid=$!
+wait "$function_pid" "$flow_pid" "$rate_pid"
 
 # Count the steps
 passed=$(grep -l '^pass$' "$LOGS"/*.status | wc -l)

@@ -1743,13 +1743,13 @@ module hiz_tb;
 
     // A table whose bank no engine can use, because queries read it in
     // every cycle, takes returns until exactly the reserve is left, which is
-    // UPDATE_ENTRIES - 8 = 24 in each partition, and further returns wait in
+    // UPDATE_ENTRIES - 11 = 21 in each partition, and further returns wait in
     // the ingress. An entry lost or counted twice since the last clear
     // changes this number. Then the bank is free in alternate cycles, in
     // one phase and then the other, and the engine must take every waiting
     // return. Last, the tables are filled again with the same words.
     task automatic table_capacity(int side, int bank);
-        localparam int Capacity = 24;
+        localparam int Capacity = 21;
         // Empty a full table: a read-modify-write of a partial entry takes 4 cycles
         localparam int TableDrain = 4 * 32 + 20;
         int blocks [$];
@@ -2283,6 +2283,135 @@ module hiz_tb;
         probe("after the random stream");
     endtask
 
+    // Blocks without gaps, every other one on new words of one bank of the
+    // south row and the others spread over the banks of the north row, each
+    // nearer than the last visit of its tile so that every tile writes back
+    function int bank_rate_block(int bank, int index);
+        int count;
+        count = index / 2;
+        if (index % 2 == 0)
+            return stimulus.block_at(0, bank, (37 * count) % 256, (count / 256) % 2);
+        return stimulus.block_at(1, count % 4, (37 * count + 128) % 256, (count / 256) % 2);
+    endfunction
+
+    task automatic bank_rate_stream(int bank, int blocks);
+        bit [13:0] low;
+        logic [255:0] word;
+        for (int i = 0; i < blocks; i++) begin
+            low = 14'h3FF0 - 14'(16 * (i / 512));
+            word = stimulus.block_word(bank_rate_block(bank, i), 4'b1111);
+            for (int q = 0; q < 4; q++)
+                word = stimulus.with_tile(word, q, low, low + 14'd4);
+            send(word);
+        end
+    endtask
+
+    // Wait for the raster input to open after the clear walk
+    task automatic wait_walk();
+        while (edge_count <= last_clear_edge + CLEAR_WALK || !sample_raster_ready)
+            step();
+        run(4);
+    endtask
+
+    // Run a stream with pixel_ready high and count the edges that stopped it
+    task automatic measure_stream(int blocks, output int first_stop, output int waits, output int sent [2]);
+        int stalls;
+        int start;
+        stalls = raster_stalls;
+        waits = ingress_waits;
+        first_stop = -1;
+        sent[0] = 0;
+        sent[1] = 0;
+        measuring = 1'b1;
+        window_first = -1;
+        window_last = -1;
+        window_tiles = 0;
+        window_words = 0;
+        window_stalls = 0;
+        start = edge_count;
+        while (planned.size() > 0 || offering) begin
+            step();
+            if (first_stop < 0 && raster_stalls != stalls)
+                first_stop = edge_count - release_edge;
+            for (int channel = 0; channel < 2; channel++)
+                sent[channel] += return_valid[channel];
+            if (edge_count - start > 4 * blocks) begin
+                fail($sformatf("stream of %0d blocks not accepted in %0d cycles", blocks, 4 * blocks));
+                finish_run();
+            end
+        end
+        measuring = 1'b0;
+        finish_words(3000);
+        waits = ingress_waits - waits;
+    endtask
+
+    task automatic test_bank_rate();
+        localparam int Blocks = 2400;
+        int bank;
+        int first_stop;
+        int waits;
+        int sent [2];
+        int full_before;
+
+        phase("configure, clear");
+        bank = 2;
+        pixel_ready_percent = 100;
+        raster_gap_percent = 0;
+        depth.path_min = 4;
+        depth.path_max = 4;
+        depth.delay_min = 0;
+        depth.delay_max = 0;
+        depth.return_percent = 100;
+        depth.near_percent = 0;
+        depth.burst_off = 0;
+        send(stimulus.depth_state_word(1'b1, 1'b0, 1'b1));
+        send(stimulus.clear_word(24'hFFFFFF));
+        finish_words(2000);
+        wait_walk();
+
+        // Every written tile returned as soon as a credit is held
+        phase($sformatf("%0d blocks without gaps, every other one on new words of side 0 bank %0d, returns on both channels", Blocks, bank));
+        full_before = ingress_full_cycles;
+        bank_rate_stream(bank, Blocks);
+        measure_stream(Blocks, first_stop, waits, sent);
+        $display("bank rate with returns: %0d words in %0d cycles, issue stopped at %0d edges, the first at edge %0d after reset",
+                 window_words, window_last - window_first + 1, window_stalls, first_stop);
+        $display("bank rate with returns: %0d words lost the fixed latency of %0d, %0d and %0d returns sent, a channel held 4 returns for %0d cycles",
+                 waits, latency, sent[0], sent[1], ingress_full_cycles - full_before);
+        if (window_stalls != 0)
+            fail($sformatf("issue stopped at %0d edges of the stream with returns, the first at edge %0d after reset", window_stalls, first_stop));
+        if (window_words != Blocks || window_last - window_first + 1 != Blocks)
+            fail($sformatf("%0d words accepted in %0d cycles, not one word in each of %0d cycles", window_words, window_last - window_first + 1, Blocks));
+        if (waits != 0)
+            fail($sformatf("%0d words lost the fixed latency of %0d", waits, latency));
+        if (latency != 10)
+            fail($sformatf("latency %0d, not 10", latency));
+        if (sent[0] == 0 || sent[1] == 0)
+            fail($sformatf("bench: returns sent %0d and %0d, not on both channels", sent[0], sent[1]));
+        if (ingress_full_cycles == full_before)
+            fail("bench: no return waited in a full ingress during the stream");
+        finish_returns(3000);
+
+        // Probe some of the written words and their returns
+        for (int i = 0; i < 16; i++)
+            unique_probe(bank_rate_block(bank, random.range(Blocks - 1024, Blocks - 1)));
+        probe("after the stream with returns");
+
+        // The same stream without returns must never stop issue
+        phase("the same stream without returns");
+        depth.mute = 1'b1;
+        send(stimulus.clear_word(24'hFFFFFF));
+        finish_words(2000);
+        wait_walk();
+        bank_rate_stream(bank, Blocks);
+        measure_stream(Blocks, first_stop, waits, sent);
+        $display("bank rate without returns: %0d words in %0d cycles, issue stopped at %0d edges, %0d words lost the fixed latency",
+                 window_words, window_last - window_first + 1, window_stalls, waits);
+        if (window_stalls != 0 || waits != 0)
+            fail($sformatf("bench: the stream without returns stopped issue at %0d edges", window_stalls));
+        depth.mute = 1'b0;
+    endtask
+
     //------------------------------------------------------------------
 
     initial begin
@@ -2391,6 +2520,7 @@ module hiz_tb;
             "returns":      edge_limit = 14000;
             "epoch":        edge_limit = 16000;
             "fill":         edge_limit = 14000;
+            "bank_rate":    edge_limit = 12000;
             default:        edge_limit = 12000;
         endcase
 
@@ -2422,6 +2552,7 @@ module hiz_tb;
             "epoch":        test_epoch();
             "sensor":       test_sensor();
             "random":       test_random();
+            "bank_rate":    test_bank_rate();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
