@@ -214,7 +214,8 @@ Reset
 ``raster_ready``, ``pixel_valid``, ``depth0_credit`` and ``depth1_credit`` are low. Its
 release is synchronized inside the unit by two stages. The constraints bound the path
 from the ``rst_n`` pin to the synchronizer to 1,000 ps and give it no hold check, so
-you can drive ``rst_n`` with no timing relation to ``clk``.
+you can drive ``rst_n`` with no timing relation to ``clk``. Hold it low for at least two
+cycles of ``clk``. A shorter pulse is forbidden.
 
 Count the first rising edge of ``clk`` at which ``rst_n`` is high as edge 1.
 
@@ -253,8 +254,8 @@ rules hold at the ports:
 - A return of the frame opened by clear ``k`` must arrive before the unit accepts clear
   ``k + 15`` on its raster input. The depth unit cannot see that acceptance, so the
   sender of the raster stream and the depth unit must keep this rule together.
-- Each return carries the nearest and farthest depth of all 64 pixels of its tile after
-  the write.
+- Each return carries the smallest and largest depth value of all 64 pixels of its tile
+  after the write.
 
 The raster and pixel ports are valid/ready interfaces. A sender that raises valid keeps
 valid high and the data stable until the transfer.

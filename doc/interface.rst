@@ -24,7 +24,8 @@ keeps valid high and the data stable until the transfer.
 is low, ``raster_ready``, ``pixel_valid``, ``depth0_credit`` and ``depth1_credit`` are
 low, so no port accepts or offers a transfer. A depth return presented while ``rst_n``
 is low is a protocol error. Every block, configuration packet and return inside the
-unit is discarded, and no pixel word is sent for them.
+unit is discarded, and no pixel word is sent for them. Hold ``rst_n`` low for at least
+two cycles of ``clk``. A shorter pulse is forbidden.
 
 Release is synchronous. Count the first rising edge of ``clk`` at which ``rst_n`` is
 high as edge 1. Then:
@@ -93,8 +94,8 @@ Bits        Name   Meaning
 0           kind   0
 12:1        block  local block index; ``bx`` = bits 6:1, ``by`` = bits 12:7
 16:13       active one bit per tile ``q`` (bit 13 is tile 0)
-40:17       tmin0  tile 0 nearest depth, 24-bit unsigned
-64:41       tmax0  tile 0 farthest depth
+40:17       tmin0  tile 0 smallest depth value, 24-bit unsigned
+64:41       tmax0  tile 0 largest depth value
 88:65       tmin1  tile 1
 112:89      tmax1  tile 1
 136:113     tmin2  tile 2
@@ -209,7 +210,7 @@ enabled and a verdict other than cull sets ``cleared = 0`` and
 when it follows in the next cycle. A query that changes nothing writes nothing.
 
 A depth return. A return for tile ``t`` with bounds ``rmin`` and ``rmax`` (the
-nearest and farthest depth of all 64 pixels of the tile after the depth unit wrote
+smallest and largest depth value of all 64 pixels of the tile after the depth unit wrote
 it) sets ``zmin = min(zmin, rmin14)`` and ``zmax = min(zmax, rmax14)``. It is dropped,
 and changes nothing, when its epoch tag differs from the unit's epoch or the summaries
 are invalid at the time the unit hands it to a partition. A disabled test does not drop
@@ -227,15 +228,17 @@ unit may present ``depthN_valid`` at an edge only while it holds a credit for th
 channel, and each transfer spends one. The unit returns a credit as a one-cycle pulse
 on ``depthN_credit`` when it frees the ingress entry: after it has handed the return to
 a partition or dropped it. Each channel has ``DEPTH_CREDITS`` = 4 entries. Both channels
-can transfer at the same edge, and returns come in any order.
+can transfer at the same edge, and returns come in any order. The depth unit may leave
+a return out, or send only the latest range of a tile written more than once in one
+epoch.
 
 ==========  =====  =====================================================
 Bits        Name   Meaning
 ==========  =====  =====================================================
 3:0         epoch  the depth unit's count of clear packets, modulo 16
 17:4        tile   14-bit tile index ``{block, q}``
-41:18       rmin   nearest depth of the tile, 24 bits
-65:42       rmax   farthest depth of the tile, 24 bits
+41:18       rmin   smallest depth value of the tile, 24 bits
+65:42       rmax   largest depth value of the tile, 24 bits
 ==========  =====  =====================================================
 
 The depth unit counts a clear packet when it receives it from the pixel pipeline, so a
@@ -243,8 +246,9 @@ return for a block carries the number of clears sent on the pixel output ahead o
 block.
 
 The unit compares the tag with its epoch when it hands the return to a partition, not
-when the return arrives. A return that arrived before a clear and is still in the
-ingress when the clear is accepted is therefore dropped.
+when the return arrives. A return that arrived before a clear changes no summary after
+it. Up to the clear's issue it can still be handed over, and the clear's walk discards
+it. After that it is dropped.
 
 The epoch tag has 4 bits, so it repeats after 16 clears. To keep an old return from
 matching a new epoch, the interface requires this of the sender: a return of the
@@ -276,9 +280,11 @@ a query and a return to one tile  the return is seen by every block accepted aft
 two returns to one tile           both are applied; the order makes no difference
 two returns for one partition in  one is handed over and the other waits; the order is free
 one cycle
-a clear and returns in flight     returns handed over after the clear is accepted carry an
-                                  old tag and are dropped; a return of the new epoch cannot
-                                  arrive before its block is sent
+a clear and returns in flight     a return that arrived before the clear changes no summary
+                                  after it: up to the clear's issue it can still be handed
+                                  over, and the clear's walk discards it, and after that it
+                                  is dropped; a return of the new epoch cannot arrive before
+                                  its block is sent
 a configuration packet and        stream order
 blocks
 a write-back and a full table     never happens: the partition raises ``hold`` early enough
@@ -294,14 +300,16 @@ With ``pixel_ready`` high, no clear running and no partition holding, the unit a
 one raster word every cycle, which is 256 pixels tested per cycle. ``raster_ready`` falls
 while the output queue has no free entry, while a partition raises ``hold``, and from the
 acceptance of a clear until the clear walk has ended in every partition (at least 256
-cycles). Pixel back-pressure fills the output queue and then stops the raster input.
-No raster word is lost or reordered.
+cycles). For a clear accepted at edge A with nothing ahead of it, ``raster_ready`` is
+low after edges A to A+264, and the next word can be accepted at A+266. A clear that
+waits in the ingress moves this by its wait. Pixel back-pressure fills the output queue
+and then stops the raster input. No raster word is lost or reordered.
 
 The pin-to-pin latency, from the raster transfer to the pixel transfer of the same word
 with ``pixel_ready`` high, is a fixed number of cycles, at most 11 (10 in this design).
 The ingress holds three words. A word can wait in the ingress until the unit issues
 again, and its latency grows by that wait, if it is accepted while issue is stopped (by
-``hold``, a full output queue or a clear) or if issue stops at one of the two edges
+``hold`` or a full output queue) or if issue stops at one of the two edges
 after its acceptance. Every other word keeps the fixed latency. ``raster_ready`` falls
 once the ingress is full, so in a stream without gaps the words that can wait are those
 accepted at the last three edges before ``raster_ready`` falls. When the stream has a

@@ -205,6 +205,9 @@ free count          free count, minus entries taken, plus entries freed    entri
                     at ``s``; all entries when the table is emptied
 ==================  =====================================================  ==========
 
+After a reset edge ``busy`` and ``verdict_valid`` are 0, and a query or clear in flight
+is discarded.
+
 Derivation of K
 ~~~~~~~~~~~~~~~
 

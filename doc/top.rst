@@ -283,7 +283,9 @@ Credits
 ~~~~~~~
 
 An entry is freed when the partition takes its return or when the return is dropped.
-Each channel counts the credits that it owes and sends one pulse per cycle while the
+A return whose tag is stale when it arrives frees its entry at ``a+2``, or at ``a+3`` when
+the epoch or the validity changed at ``a+1``. Its credit pulse follows at the next edge when no
+other credit is owed. Each channel counts the credits that it owes and sends one pulse per cycle while the
 count is not zero, so two entries freed at one edge give pulses in two cycles. The count
 starts at 4 after reset. With the depth unit sending on the cycle after a credit, each
 channel carries at most four returns in every six cycles.
