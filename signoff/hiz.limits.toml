@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# Planned size of the top's own logic
+cells = 16000
 
 # Top share of the 3% drop on VDD, and the whole 2% on VDD_SNS
 [limits]

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 21,000 cells
-cells = 42000
+# Planned size of the partition
+cells = 21000
 
 # Partition share of the 3% drop on VDD
 [limits]

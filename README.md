@@ -8,20 +8,19 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: release 1.1 is signed off at both levels (`SIGNOFF PASS`, with `--record`
-and with `--release`), commit `40012bd` (tag `v1.1`).** Both
-levels were built from an empty build folder at commit `f775f97` with `make -k -j2
-THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff`, in one folder with no stage resumed. The make file
-was stopped as it started the top's sign-off, which was then run by hand with 8 jobs
-beside `make own-checks` and `make handoff`, and the `--release` run of each level
-followed its `--record` run in a folder of its own. The commits after it change records, documents, own check targets and the
-hand-off's input check only, none of them an input of a flow stage. The records are
-`runs/partition_outline.rst` and `runs/top_ports.rst` (each under The release 1.1
-build). The RTL is frozen (design plan, RTL freeze).
+**Status: not signed off.** The partition misses its planned size (`hiz_partition:size` in
+`signoff/pending`, row Cell count below), and the design stays not signed off while that
+row stands. The RTL has changed since release 1.1: the bank engine serves write-backs
+ahead of returns and the partition keeps a reserve of `K + 4` entries (partition
+chapter, Derivation of the reserve). Both levels are being laid out again from that
+RTL. Until that build is recorded, the figures below are those of release 1.1 (commit
+`f775f97`), which is the last signed-off layout but not of the current RTL, except
+where a row names another run.
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
-*The routed top of the release 1.1 build (commit `f775f97`): the eight partitions in
+*The routed top of the release 1.1 build (commit `f775f97`, the RTL before the bank
+engine change): the eight partitions in
 two rows, the central band with the top's cells, and the sensor in the middle of the
 band. The routed partition of the same build is `runs/hiz_partition_route.png`, and the
 placed pictures are `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
@@ -58,6 +57,7 @@ on its final databases) unless the row names another. Sign-off figures are from
 | Mutants | 85% and 70% | partition 93.3% and 90%; top 96.7% and 95% | sign-offs |
 | Power | recorded | partition 16.589 mW, top 145.6 mW with each partition at 16.589 mW | sign-offs (estimate) |
 | DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
+| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top and unit not yet measured on the current RTL | partition synthesis of the current RTL, `signoff run --only size` |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, 30 with `--release`) | sign-offs |
 
 Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
