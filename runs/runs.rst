@@ -597,4 +597,7 @@ Commit          Setting                                         Time (minutes)
                 partition flow beside it
 ``80cccc4``     clean clone, empty home folder, ``THREADS=4     14.8
                 SIGNOFF_JOBS=4``, idle machine
+``bbd0a84``     clean clone, empty home folder, ``THREADS=4     18.7
+                SIGNOFF_JOBS=3``, the partition's 8-thread flow
+                beside it; 15 steps with the bank-rate bench
 ==============  ==============================================  ================

@@ -85,13 +85,14 @@ minutes).
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off
-tool's lock, design, bench, coverage and mutant checks, places the partition and checks
-its constraints and floorplan targets, runs the early sign-off checks on both levels,
+tool's lock, design, bench, coverage and mutant checks, runs the partition's bank-rate
+bench and shows it failing on two bad engines, places the partition and checks its
+constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `80cccc4` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=4` on an
-otherwise idle machine, gave 12 passed, 0 failed in 14.8 minutes; the earlier figures
-are in the run table (`runs/runs.rst`).
+commit `bbd0a84` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3`, beside the
+partition's 8-thread flow, gave 15 passed, 0 failed in 18.7 minutes; the earlier
+figures are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
@@ -100,6 +101,7 @@ are in the run table (`runs/runs.rst`).
 | `make top-final` | the top through the same stages in `build/hiz` |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` at each, then the project's own checks (hours; outside CI) |
 | `make release-check` | `signoff run --release` at each level, each in its own folder, after a `--record` run of the same build |
+| `make bank-rate-sim` | the partition alone under writing queries and returns in every cycle: the directed case at 48 entries and random stress runs at 32 and 48 entries; `hold` must stay low |
 | `make scan-sim`, `make reset-sim` | scan flush through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make sensor-timing`, `make ir-share` | flat timing of both levels, the sensor interface in every mode and corner, and the shared IR drop |
 | `make budgets` | the top's side of every partition boundary path, in both modes at SS and FF, against the budgets in the partition's constraints; fails any budget that does not cover the top |
