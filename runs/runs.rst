@@ -553,6 +553,29 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after five passes, and after each ECO round and the hold ECO stage
      - 3,260.1
      - ``top_ports.rst``
+   * - partition, the bank engine change
+     - ``91351a7``
+     - partition
+     - final, views, ``signoff run`` (SIGNOFF FAIL: slack, electrical, clocks, record;
+       size open)
+     - -139.0 (sign-off)
+     - -2,822
+     - 8.3 (FF)
+     - 0
+     - 0 after ten passes, and after each ECO round
+     - 5,498.3
+     - ``partition_outline.rst``
+   * - partition, ECO rounds 4 and 5 by hand on the final database
+     - ``91351a7``
+     - partition
+     - two ECO rounds outside the flow, extracted and timed
+     - -24.5, then -100.3
+     - -93.4, then -3,291.4
+     - 7.8 (FF), then 0.5 (FF)
+     - not run
+     - 0 after each round
+     - not measured
+     - ``partition_outline.rst``
 
 CI runs
 -------
@@ -598,6 +621,7 @@ Commit          Setting                                         Time (minutes)
 ``80cccc4``     clean clone, empty home folder, ``THREADS=4     14.8
                 SIGNOFF_JOBS=4``, idle machine
 ``bbd0a84``     clean clone, empty home folder, ``THREADS=4     18.7
-                SIGNOFF_JOBS=3``, the partition's 8-thread flow
-                beside it; 15 steps with the bank-rate bench
+                SIGNOFF_JOBS=3``, the partition's 8-thread
+                flow beside it; 15 steps with the bank-rate
+                bench
 ==============  ==============================================  ================

@@ -8,14 +8,15 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 `hiz_partition`, each with four 256x64 SRAMs, and a droop and thermal sensor
 `droop_sensor`, which is a black box.
 
-**Status: not signed off.** The partition misses its planned size (`hiz_partition:size` in
-`signoff/pending`, row Cell count below), and the design stays not signed off while that
-row stands. The RTL has changed since release 1.1: the bank engine serves write-backs
-ahead of returns and the partition keeps a reserve of `K + 4` entries (partition
-chapter, Derivation of the reserve). Both levels are being laid out again from that
-RTL. Until that build is recorded, the figures below are those of release 1.1 (commit
-`f775f97`), which is the last signed-off layout but not of the current RTL, except
-where a row names another run.
+**Status: not signed off.** The RTL has changed since release 1.1: each bank engine
+serves write-backs ahead of returns, and the partition keeps a reserve of `K + 4`
+entries (partition chapter, Derivation of the reserve). The partition laid out from
+that RTL with release 1.1's flow fails its sign-off on setup (-139.0 ps at SS), slew and
+clock slew, and its size check is open (rows in `signoff/pending`, the row Partition
+layout of the current RTL below, and `runs/partition_outline.rst`, The bank engine
+change). The top has not been laid out from the new RTL. The design stays not signed off
+while the size row stands. Every other row of the table below gives release 1.1's
+figures (commit `f775f97`), the last signed-off layout, which is not of the current RTL.
 
 <img src="runs/hiz_route.png" width="420" alt="hiz after detailed routing">
 
@@ -28,7 +29,8 @@ placed pictures are `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
 ## Targets and results
 
 Every figure is from the release 1.1 build (commit `f775f97`, both levels, own checks
-on its final databases) unless the row names another. Sign-off figures are from
+on its final databases, the RTL before the bank engine change) unless the row names
+another. Sign-off figures are from
 `signoff run --record` (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
@@ -57,7 +59,8 @@ on its final databases) unless the row names another. Sign-off figures are from
 | Mutants | 85% and 70% | partition 93.3% and 90%; top 96.7% and 95% | sign-offs |
 | Power | recorded | partition 16.589 mW, top 145.6 mW with each partition at 16.589 mW | sign-offs (estimate) |
 | DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
-| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top and unit not yet measured on the current RTL | partition synthesis of the current RTL, `signoff run --only size` |
+| Partition layout of the current RTL | SIGNOFF PASS | FAIL: setup -139.0 ps at SS (68 endpoints), 71 pins over the slew limit (worst 639.2 ps), clock slew 151.5 ps at 19 pins; hold +8.3 ps at FF; DRC 0, LVS clean, bench 15 of 15, 16.636 mW; 23 floorplan targets met, scan chain of 3,702 flops flushed | partition sign-off, `make partition-check-final`, `make scan-sim-partition` on the build of `91351a7`'s RTL |
+| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top 14,627 at synthesis, within 24,000 (size check passes); unit as placed not measured on the current RTL (371,613 in release 1.1, twice the 184,000) | synthesis of the current RTL at both levels, `signoff run --only size` |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, 30 with `--release`) | sign-offs |
 
 Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
@@ -138,13 +141,25 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
+- The partition laid out from the current RTL misses setup by 139.0 ps, with 71 slew
+  misses and clock slew over the limit at 19 pins. Its ECO rounds routed the changed
+  nets far longer than they had timed them, and two further rounds by hand did not
+  converge (-24.5 ps, then -100.3 ps). Closing it needs a change to the ECO rounds or
+  to the routing near the SRAMs, then the top's layout on the new views, both
+  sign-offs and the own checks (`runs/partition_outline.rst`, The bank engine change).
+- The reserve of `K + 4` rests on simulation, not on a proof: the bank-rate stress
+  runs reach a fall of three entries and no more (partition chapter, Derivation of the
+  reserve). The stress runs check `hold`, the verdicts and a probe of every half-word,
+  but only the `hold` check has been seen failing, on the two bad engines.
+- The top's sign-off loads each partition with release 1.1's 16.589 mW; the
+  partition of the current RTL drew 16.636 mW in its sign-off.
 - A review of the lockup-latch fix (design review, L2 to L6) left two items open. The
   move of stray registers could still put a free register on another tap than its
   latch (L2; not seen in the release build, whose three moves stayed inside gated
   branches), and scan stitching and the trunk take a flop's quarter at different
   stages (L5; no chain hop across clock roots in the release build). The final targets
   check would find the first on a final database.
-- The partition's setup margin is 0.4 ps (2.5 ps in run T, 5.7 ps in release 1.0): its
+- In release 1.1 the partition's setup margin is 0.4 ps (2.5 ps in run T, 5.7 ps in release 1.0): its
   third ECO round passes a database that meets timing on unchanged, with no margin
   kept. The top's least budget margin is 4.5 ps (`update_valid` hold at FF).
 - The clock trim keeps its swaps while hold stays within 0.5 ps of what it was, so it
