@@ -60,7 +60,7 @@ another. Sign-off figures are from
 | Power | recorded | partition 16.589 mW, top 145.6 mW with each partition at 16.589 mW | sign-offs (estimate) |
 | DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
 | Partition layout of the current RTL | SIGNOFF PASS | FAIL: setup -139.0 ps at SS (68 endpoints), 71 pins over the slew limit (worst 639.2 ps), clock slew 151.5 ps at 19 pins; hold +8.3 ps at FF; DRC 0, LVS clean, bench 15 of 15, 16.636 mW; 23 floorplan targets met, scan chain of 3,702 flops flushed | partition sign-off, `make partition-check-final`, `make scan-sim-partition` on the build of `91351a7`'s RTL |
-| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top 14,627 at synthesis, within 24,000 (size check passes); unit as placed not measured on the current RTL (371,613 in release 1.1, twice the 184,000) | synthesis of the current RTL at both levels, `signoff run --only size` |
+| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top 14,627 at synthesis, within 24,000 (size check passes); as placed: partition 44,646 (its final database, which fails timing), top 16,683 (placement only, stopped before the clock tree), unit 373,851 with the top at placement, about twice the 184,000: missed | synthesis of the current RTL at both levels, `signoff run --only size`; `scripts/vt_share.py` on the partition's final netlist and the top's placed netlist |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, 30 with `--release`) | sign-offs |
 
 Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
