@@ -565,6 +565,17 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after ten passes, and after each ECO round
      - 5,498.3
      - ``partition_outline.rst``
+   * - partition, ECO round 2 by hand, routed from guides
+     - ``91351a7``
+     - partition
+     - round 2 on round 1's database, every signal net routed again from its guides
+     - -69.1
+     - -406.4
+     - -15.0 (FF)
+     - not run
+     - 0 after nine passes
+     - not measured
+     - ``partition_outline.rst``
    * - partition, ECO rounds 4 and 5 by hand on the final database
      - ``91351a7``
      - partition

@@ -144,9 +144,11 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 - The partition laid out from the current RTL misses setup by 139.0 ps, with 71 slew
   misses and clock slew over the limit at 19 pins. Its ECO rounds routed the changed
   nets far longer than they had timed them, and two further rounds by hand did not
-  converge (-24.5 ps, then -100.3 ps). Closing it needs a change to the ECO rounds or
-  to the routing near the SRAMs, then the top's layout on the new views, both
-  sign-offs and the own checks (`runs/partition_outline.rst`, The bank engine change).
+  converge (-24.5 ps, then -100.3 ps), nor did a round routed again from its guides
+  (-69.1 ps). Closing it needs a change upstream of the ECO rounds (placement density
+  around the engines' read-out and the SRAM pins, or routing layers for its long nets),
+  then the top's layout on the new views, both sign-offs and the own checks
+  (`runs/partition_outline.rst`, The bank engine change).
 - The reserve of `K + 4` rests on simulation, not on a proof: the bank-rate stress
   runs reach a fall of three entries and no more (partition chapter, Derivation of the
   reserve). The stress runs check `hold`, the verdicts and a probe of every half-word,
