@@ -635,4 +635,6 @@ Commit          Setting                                         Time (minutes)
                 SIGNOFF_JOBS=3``, the partition's 8-thread
                 flow beside it; 15 steps with the bank-rate
                 bench
+``32d8539``     clean clone, empty home folder, ``THREADS=4     15.5
+                SIGNOFF_JOBS=4``, idle machine
 ==============  ==============================================  ================

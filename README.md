@@ -93,9 +93,9 @@ bench and shows it failing on two bad engines, places the partition and checks i
 constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `bbd0a84` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=3`, beside the
-partition's 8-thread flow, gave 15 passed, 0 failed in 18.7 minutes; the earlier
-figures are in the run table (`runs/runs.rst`).
+commit `32d8539` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=4` on an
+otherwise idle machine, gave 15 passed, 0 failed in 15.5 minutes; the earlier figures
+are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
