@@ -47,6 +47,8 @@ Target                         Result
 ``partition-check``            ``partition-place`` and ``partition-check-floorplan``
 ``partition-check-bad``        shows that the target check fails on a damaged floorplan
 ``partition-ci``               ``partition-check`` and ``partition-check-bad``
+``partition-wire-ratio``       ``reports/wire_ratio.txt``, extracted against estimated
+                               wire capacitance of each net (Routing, below)
 =============================  ========================================================
 
 Results go to ``build/hiz_partition``. Each stage writes its log beside its database
@@ -281,6 +283,20 @@ its log and timing in ``reports/grt_func.txt`` and ``reports/grt_shift.txt``. Ju
 change here: detailed routing takes far longer and should start only with no overflow
 and timing nearly met.
 
+A block may time its repairs here on wires heavier than the platform's per-layer
+values, with ``grt_wire_scale`` in ``flow/<block>/route.tcl`` (a factor on the
+capacitance and one on the resistance of each routing layer and of unrouted signal
+nets). The stage's last report then comes twice: ``reports/grt_func_scaled.txt`` on
+the scaled wires and ``reports/grt_func.txt`` on the platform's. The factors are read
+from ``make partition-wire-ratio``, which writes the global-route estimate of every net
+as SPEF (``flow/lib/estimate_spef.tcl``) and sets it beside the extraction after
+detailed routing (``scripts/wire_ratio.py``, ``reports/wire_ratio.txt``). On the
+partition built from commit ``91351a7``'s RTL without a scale, the median ratio of
+extracted to estimated capacitance was 1.13 on nets of 2 to 10 fF, 1.25 on nets of 10
+to 20 fF and 1.28 on nets of 20 to 60 fF, and the read-out nets of its worst paths had
+1.3 to 1.4 (their resistance 1.08 to 1.15); setup fell from +18.2 ps at global route
+to -35.2 ps after detailed routing. The partition therefore sets 1.25 and 1.10.
+
 Detailed routing follows the guides, then the rows are filled with decap and filler
 cells of every threshold voltage flavor. ``reports/drt_summary.txt`` gives the router's violations
 left, and ``reports/drt_drc.rpt-N.rpt`` its markers after each pass, so that a run
@@ -436,7 +452,9 @@ synthesis           ``top_module``, ``macros``, ``synth_vts`` (the first gives t
 floorplan           ``die_width``, ``die_height``, ``core_margin``, ``macro_halo``,
                     ``tap_distance``, ``tap_cell``, ``pin_layer``, ``pin_margin``
 power grid          ``rail_width``, ``rail_pitch``, ``m5_strap``, ``m6_strap``
-routing             ``min_routing_layer``, ``max_routing_layer``, ``clock_wire_layer``
+routing             ``min_routing_layer``, ``max_routing_layer``, ``clock_wire_layer``;
+                    ``flow/<block>/route.tcl``: ``route_adjustments``,
+                    ``grt_wire_scale``
 scan                ``scan_enable_port``, ``scan_in_port``, ``scan_out_port``,
                     ``scan_band_um``, and ``scan_stitch`` for a block whose own
                     ``flow/<block>/scan.tcl`` stitches its chains

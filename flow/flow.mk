@@ -180,7 +180,7 @@ $$($(1)_DIR)/views/$(1)_tt.lib: $$($(1)_DIR)/views/$(1)_ff.lib
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_ss.lib ;
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-views $(2)-check $(2)-check-floorplan $(2)-check-final $(2)-check-floorplan-early $(2)-check-bad $(2)-ci
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-views $(2)-check $(2)-check-floorplan $(2)-check-final $(2)-check-floorplan-early $(2)-check-bad $(2)-ci $(2)-wire-ratio
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place: $$($(1)_DIR)/reports/place_checked
@@ -215,6 +215,15 @@ $(2)-check-final: $$($(1)_DIR)/6_final.odb
 	@grep -c "^PASS" $$($(1)_DIR)/check_final.log | sed 's/$$$$/ targets met/'
 
 $(2)-check: $(2)-place $(2)-check-floorplan
+
+# Set each net's extracted wire capacitance after detailed routing beside its
+# global-route estimate (scripts/wire_ratio.py), from which a block's
+# grt_wire_scale is read. It needs the stage databases and the extraction of
+# 5_2_route, which the ECO stage writes.
+$(2)-wire-ratio: $$($(1)_DIR)/5_1_grt.odb
+	$$(call run_openroad,flow/lib/estimate_spef.tcl,$(1),estimate_spef)
+	$(PYTHON_EXE) scripts/wire_ratio.py $$($(1)_DIR)/5_1_grt_estimate.spef $$($(1)_DIR)/5_2_route.spef > $$($(1)_DIR)/reports/wire_ratio.txt
+	@head -9 $$($(1)_DIR)/reports/wire_ratio.txt
 
 # Show that the target check fails on a damaged floorplan. $(1)_DAMAGE is the
 # script that damages the database of stage $(1)_DAMAGE_STAGE.

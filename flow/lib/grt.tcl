@@ -83,6 +83,47 @@ if {[file exists flow/$block/clock_blocks.tcl]} {
     }
 }
 
+# Scale the wire RC of the routing layers and of unrouted signal nets
+# The platform's per-layer values are a correlation average. A block that
+# measures its own extracted wires against the global-route estimate sets
+# grt_wire_scale {capacitance C resistance R} in flow/<block>/route.tcl, and
+# the global-route stage repairs on wires that much heavier.
+proc scale_wire_rc {cap_scale res_scale} {
+    global platform_dir min_routing_layer max_routing_layer
+    set channel [open $platform_dir/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $min_routing_layer] getRoutingLevel]
+    set high [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    set scaled 0
+    foreach {- layer r c} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+        set level [[$tech findLayer $layer] getRoutingLevel]
+        if {$level < $low || $level > $high} {
+            continue
+        }
+        set_layer_rc -layer $layer -resistance [expr {$r * $res_scale}] -capacitance [expr {$c * $cap_scale}]
+        incr scaled
+    }
+    if {$scaled != $high - $low + 1} {
+        error "scale_wire_rc: found $scaled of [expr {$high - $low + 1}] routing layers in $platform_dir/setRC.tcl"
+    }
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> r c]} {
+        error "scale_wire_rc: no signal wire RC in $platform_dir/setRC.tcl"
+    }
+    set_wire_rc -signal -resistance [expr {$r * $res_scale}] -capacitance [expr {$c * $cap_scale}]
+    puts "wire RC of $min_routing_layer to $max_routing_layer and unrouted signal nets scaled by capacitance $cap_scale, resistance $res_scale"
+}
+
+# Repair on wires scaled to the extraction
+# A block's grt_wire_scale (flow/<block>/route.tcl) makes every repair below
+# time its wires as heavy as the extraction reads them. The stage's report
+# at the end gives the timing both scaled and at the platform's values.
+if {[info exists grt_wire_scale]} {
+    scale_wire_rc [dict get $grt_wire_scale capacitance] [dict get $grt_wire_scale resistance]
+    estimate_parasitics -global_routing
+}
+
 # Repair on global-route parasitics
 # Slew is repaired to 10% below the limit, since extraction reads some nets
 # longer than their global routes.
@@ -143,6 +184,11 @@ check_antennas -report_file $build_dir/reports/grt_antennas.rpt
 
 # Report
 estimate_parasitics -global_routing
+if {[info exists grt_wire_scale]} {
+    report_mode_timing func $build_dir/reports/grt_func_scaled.txt
+    set_wire_parasitics
+    estimate_parasitics -global_routing
+}
 report_mode_timing func $build_dir/reports/grt_func.txt
 report_long_paths $build_dir/reports/grt_func_paths.txt 200
 report_area $build_dir/reports/grt_area.txt
