@@ -362,8 +362,19 @@ when the worst port register ends more than 0.5 ps further from the mean. Each s
 is also undone when it takes hold below that floor. It writes
 ``reports/trim_summary.txt`` and the port registers' offsets before and after
 (``trim_port_registers_before.txt``, ``trim_port_registers.txt``). The script and
-``clock_blocks.tcl`` are part of the third round's stamp, and the partition has
-neither.
+``clock_blocks.tcl`` are part of the third round's stamp.
+
+The partition's ``flow/hiz_partition/clock_trim.tcl`` runs in the same place and mends
+clock slew instead. On the extracted parasitics at TT it finds every register clock
+pin over 55 ps (sign-off allows 60 ps), and moves each leaf buffer that drives only
+registers and stands more than 10 um from their centre to that centre. Only the moved
+buffers are legalized, the wires of their two nets are removed and routed again, and
+the fill is put back. The pins are timed on the placement estimate of every net before
+and after the move, and a move that leaves one of them no better is refused, with the
+database left as the third round wrote it. It writes ``reports/trim_summary.txt``. On
+the partition built at commit ``d679d6d`` the tree builder had left one leaf buffer of
+bank 2's gated ``merged_clk`` tree 73 um from its six registers, which saw 66.1 ps;
+a swap of that buffer to SLVT gained 1.2 ps, since the slew is the wire's.
 
 The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
 SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the
