@@ -587,6 +587,64 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0 after each round
      - not measured
      - ``partition_outline.rst``
+   * - partition, wires scaled at global route
+     - ``d679d6d``
+     - partition
+     - global route from the clock-tree database of the build above, with
+       ``grt_wire_scale`` 1.25 and 1.10
+     - +50.8 (+7.0 on the scaled wires)
+     - 0.0
+     - 6.7
+     - 0
+     - not run
+     - 5,502.8
+     - ``partition_outline.rst``
+   * - partition, trial at 1.35 and 1.12
+     - ``d679d6d`` with the scale changed
+     - partition
+     - global route (4 threads), stopped
+     - +57.2 (-36.8 on the scaled wires)
+     - 0.0
+     - -0.7
+     - 0
+     - not run
+     - not measured
+     - ``partition_outline.rst``
+   * - partition, wires scaled, routed
+     - ``d679d6d``
+     - partition
+     - detailed route, three ECO rounds, final, views, ``signoff run --record``
+       (SIGNOFF FAIL: clocks, 66.1 ps clock slew at TT at 6 pins; size open)
+     - +30.3 (sign-off)
+     - 0.0
+     - 9.4 (FF)
+     - 0
+     - 0 after 13 passes, and after each ECO round
+     - 5,510.2
+     - ``partition_outline.rst``
+   * - partition, leaf buffer moved after the ECO rounds
+     - ``2b33dd2``
+     - partition
+     - third ECO round again, clock trim, final, views, ``signoff run --record``
+       (SIGNOFF OPEN: size; 27 passed)
+     - +30.3 (sign-off)
+     - 0.0
+     - 9.3 (FF)
+     - 0
+     - 0 after the trim's route
+     - 5,510.2
+     - ``partition_outline.rst``
+   * - top on the current partition's views
+     - ``2b33dd2``
+     - top
+     - global route (``make THREADS=8 top-final``, detailed routing not finished)
+     - +48.4
+     - 0.0
+     - -7.0
+     - 0
+     - not run
+     - 3,224.1
+     - this table
 
 CI runs
 -------

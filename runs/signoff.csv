@@ -22,15 +22,15 @@ hiz_partition,bench_latency_cycles,10
 hiz_partition,bench_pixels_per_cycle,256
 hiz_partition,bench_window_end_ns,6444
 hiz_partition,bench_window_start_ns,301
-hiz_partition,cell_area_um2,5428.69
+hiz_partition,cell_area_um2,5510.22
 hiz_partition,core_area_um2,15559.4
 hiz_partition,die_area_um2,15830.9
 hiz_partition,excepted_endpoints,0
 hiz_partition,exceptions,2
-hiz_partition,hold_slack_ns,0.009055
+hiz_partition,hold_slack_ns,0.00932
 hiz_partition,period_ns,1
-hiz_partition,power_mw,16.589
-hiz_partition,setup_slack_ns,0.000358
-hiz_partition,synth_cells,40878
+hiz_partition,power_mw,16.678
+hiz_partition,setup_slack_ns,0.030304
+hiz_partition,synth_cells,41169
 hiz_partition,timed_endpoints,15590
-hiz_partition,wire_length_um,470023
+hiz_partition,wire_length_um,478796

@@ -10,11 +10,11 @@ synth = "build/hiz/1_synth.v"
 odb = "build/hiz/6_final.odb"
 gds = "build/hiz/6_final.gds"
 
-# Each partition draws its own sign-off run's power at the top (16.589 mW,
-# func at TT, the release 1.1 partition, power check of its sign-off run), since its
+# Each partition draws its own sign-off run's power at the top (16.678 mW,
+# func at TT, the partition built at commit 2b33dd2, power check of its sign-off run), since its
 # timing views carry no power; the SRAMs' share of it is their Liberty power
 [power]
-macro_mw.hiz_partition = 16.589
+macro_mw.hiz_partition = 16.678
 
 [[mode]]
 name = "func"

@@ -11,10 +11,10 @@ tighten the summaries. The top level `hiz` holds eight copies of the hardened pa
 **Status: not signed off.** The RTL has changed since release 1.1: each bank engine
 serves write-backs ahead of returns, and the partition keeps a reserve of `K + 4`
 entries (partition chapter, Derivation of the reserve). The partition laid out from
-that RTL with release 1.1's flow fails its sign-off on setup (-139.0 ps at SS), slew and
-clock slew, and its size check is open (rows in `signoff/pending`, the row Partition
-layout of the current RTL below, and `runs/partition_outline.rst`, The bank engine
-change). The top has not been laid out from the new RTL. The design stays not signed off
+that RTL (flow of commit `2b33dd2`) passes every sign-off check but size, which is open:
+SIGNOFF OPEN, 27 passed (row Partition layout of the current RTL below;
+`runs/partition_outline.rst`, Wires scaled at global route). The top has not yet been
+laid out and signed off on that partition's views. The design stays not signed off
 while the size row stands. Every other row of the table below gives release 1.1's
 figures (commit `f775f97`), the last signed-off layout, which is not of the current RTL.
 
@@ -23,8 +23,9 @@ figures (commit `f775f97`), the last signed-off layout, which is not of the curr
 *The routed top of the release 1.1 build (commit `f775f97`, the RTL before the bank
 engine change): the eight partitions in
 two rows, the central band with the top's cells, and the sensor in the middle of the
-band. The routed partition of the same build is `runs/hiz_partition_route.png`, and the
-placed pictures are `runs/hiz_partition_place.png` and `runs/hiz_place.png`.*
+band. The placed pictures of that build are `runs/hiz_partition_place.png` and
+`runs/hiz_place.png`. `runs/hiz_partition_route.png` is the routed partition of the
+current RTL (flow of commit `2b33dd2`).*
 
 ## Targets and results
 
@@ -59,8 +60,8 @@ another. Sign-off figures are from
 | Mutants | 85% and 70% | partition 93.3% and 90%; top 96.7% and 95% | sign-offs |
 | Power | recorded | partition 16.589 mW, top 145.6 mW with each partition at 16.589 mW | sign-offs (estimate) |
 | DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
-| Partition layout of the current RTL | SIGNOFF PASS | FAIL: setup -139.0 ps at SS (68 endpoints), 71 pins over the slew limit (worst 639.2 ps), clock slew 151.5 ps at 19 pins; hold +8.3 ps at FF; DRC 0, LVS clean, bench 15 of 15, 16.636 mW; 23 floorplan targets met, scan chain of 3,702 flops flushed | partition sign-off, `make partition-check-final`, `make scan-sim-partition` on the build of `91351a7`'s RTL |
-| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top 14,627 at synthesis, within 24,000 (size check passes); as placed: partition 44,646 (its final database, which fails timing), top 16,683 (placement only, stopped before the clock tree), unit 373,851 with the top at placement, about twice the 184,000: missed | synthesis of the current RTL at both levels, `signoff run --only size`; `scripts/vt_share.py` on the partition's final netlist and the top's placed netlist |
+| Partition layout of the current RTL | SIGNOFF PASS | OPEN (size only): 27 checks passed; setup +30.3 ps at SS (op_select to SRAM write data), hold +9.3 ps at FF (+29.5 ps at SS); no slew miss (worst 298.1 ps of 320 at FF); clock slew 49.2 ps at TT, port skew 36.7, 26.2, 20.2 ps at SS, TT, FF; DRC 0, LVS clean, bench 15 of 15, mutants 86.7% and 90%, IR drop 0.643% (VDD); 16.678 mW (estimate); 23 floorplan targets met, scan chain of 3,702 flops flushed | `signoff run --record` (`runs/signoff.csv`), `make partition-check-final`, `make scan-sim-partition` on the build of the flow of `2b33dd2` |
+| Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top 14,627 at synthesis, within 24,000 (size check passes); as placed: partition 44,693 (its final database, flow of `2b33dd2`), top 16,661 (at placement on that partition's views; the top's layout is not finished), unit 374,205 with the top at placement, about twice the 184,000: missed | synthesis of the current RTL at both levels, `signoff run --only size`; `scripts/vt_share.py` on the partition's final netlist and the top's placed netlist |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS (28 passed, 29 with `--release`); top PASS (29 passed, 30 with `--release`) | sign-offs |
 
 Timing, power and IR drop rest on the SRAMs' typical-only Liberty and, at the top, on
@@ -141,20 +142,28 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- The partition laid out from the current RTL misses setup by 139.0 ps, with 71 slew
-  misses and clock slew over the limit at 19 pins. Its ECO rounds routed the changed
-  nets far longer than they had timed them, and two further rounds by hand did not
-  converge (-24.5 ps, then -100.3 ps), nor did a round routed again from its guides
-  (-69.1 ps). Closing it needs a change upstream of the ECO rounds (placement density
-  around the engines' read-out and the SRAM pins, or routing layers for its long nets),
-  then the top's layout on the new views, both sign-offs and the own checks
-  (`runs/partition_outline.rst`, The bank engine change).
+- The top has not been laid out on the views of the current partition, so the top's
+  sign-off, flat timing, the budgets, the sensor timing, the IR share, the SLVT share of
+  the unit and the hand-off of the current RTL are not run. A run of `make THREADS=8
+  top-final` on those views (flow of `2b33dd2`) reached +48.4 ps setup and -7.0 ps hold
+  at global route with no overflow; its later stages have not been run to the end.
+- The partition's flow now repairs at global route on wires scaled by 1.25 in
+  capacitance and 1.10 in resistance, read from one build's extraction (flow chapter,
+  Routing). Its first ECO round still lost 67 ps against its estimate on one net whose
+  incremental route came out 289 um long for 10 pins within 20 x 28 um; the second round
+  mended it, and the cause was not found (`runs/partition_outline.rst`, Wires scaled at
+  global route).
+- The partition's hold margin at FF is 9.3 ps; flat timing at the top has read hold
+  inside a block a few ps worse than the block alone, so the top's flat timing must be
+  read when the top is built.
+- The partition's mutant score is 86.7% (26 of 30) on the current layout against 85%;
+  release 1.1's was 93.3%.
 - The reserve of `K + 4` rests on simulation, not on a proof: the bank-rate stress
   runs reach a fall of three entries and no more (partition chapter, Derivation of the
   reserve). The stress runs check `hold`, the verdicts and a probe of every half-word,
   but only the `hold` check has been seen failing, on the two bad engines.
-- The top's sign-off loads each partition with release 1.1's 16.589 mW; the
-  partition of the current RTL drew 16.636 mW in its sign-off.
+- `signoff/hiz.toml` loads each partition with 16.678 mW, the current partition's
+  sign-off power; no top sign-off has run with it yet.
 - A review of the lockup-latch fix (design review, L2 to L6) left two items open. The
   move of stray registers could still put a free register on another tap than its
   latch (L2; not seen in the release build, whose three moves stayed inside gated
