@@ -695,4 +695,7 @@ Commit          Setting                                         Time (minutes)
                 bench
 ``32d8539``     clean clone, empty home folder, ``THREADS=4     15.5
                 SIGNOFF_JOBS=4``, idle machine
+``81bfd6e``     clean clone, empty home folder, ``THREADS=4     25
+                SIGNOFF_JOBS=2``, the top's 8-thread detailed
+                routing beside it
 ==============  ==============================================  ================

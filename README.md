@@ -94,9 +94,10 @@ bench and shows it failing on two bad engines, places the partition and checks i
 constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `32d8539` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=4` on an
-otherwise idle machine, gave 15 passed, 0 failed in 15.5 minutes; the earlier figures
-are in the run table (`runs/runs.rst`).
+commit `81bfd6e` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, gave 15
+passed, 0 failed in 25 minutes with the top's 8-thread detailed routing beside it; on
+an otherwise idle machine a clean clone of `32d8539` took 15.5 minutes. The earlier
+figures are in the run table (`runs/runs.rst`).
 
 | Command | Result |
 |---|---|
