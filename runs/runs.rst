@@ -637,13 +637,14 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
    * - top on the current partition's views
      - ``2b33dd2``
      - top
-     - global route (``make THREADS=8 top-final``, detailed routing not finished)
-     - +48.4
+     - global route, then detailed route (2,709 s) and extraction; stopped in the
+       first ECO round (``make THREADS=8 top-final``)
+     - +48.4 at global route, +24.1 routed and extracted
      - 0.0
-     - -7.0
+     - -7.0, then -6.6
      - 0
-     - not run
-     - 3,224.1
+     - 0 after seven passes (8,853, 1,751, 1,415, 85, 1, 1, 0)
+     - 3,224.1 at global route
      - this table
 
 CI runs

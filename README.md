@@ -147,7 +147,9 @@ a `SIGNOFF PASS` from `signoff run` counts as signed off.
   sign-off, flat timing, the budgets, the sensor timing, the IR share, the SLVT share of
   the unit and the hand-off of the current RTL are not run. A run of `make THREADS=8
   top-final` on those views (flow of `2b33dd2`) reached +48.4 ps setup and -7.0 ps hold
-  at global route with no overflow; its later stages have not been run to the end.
+  at global route with no overflow, and after detailed routing (0 violations) and
+  extraction +24.1 ps setup and -6.6 ps hold, ahead of its ECO rounds, clock trim and
+  hold ECO, which have not been run to the end.
 - The partition's flow now repairs at global route on wires scaled by 1.25 in
   capacitance and 1.10 in resistance, read from one build's extraction (flow chapter,
   Routing). Its first ECO round still lost 67 ps against its estimate on one net whose
