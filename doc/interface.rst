@@ -301,7 +301,7 @@ one raster word every cycle, which is 256 pixels tested per cycle. ``raster_read
 while the output queue has no free entry, while a partition raises ``hold``, and from the
 acceptance of a clear until the clear walk has ended in every partition (at least 256
 cycles). For a clear accepted at edge A with nothing ahead of it, ``raster_ready`` is
-low after edges A to A+264, and the next word can be accepted at A+266. A clear that
+low after edges A to A+265, and the next word can be accepted at A+267. A clear that
 waits in the ingress moves this by its wait. Pixel back-pressure fills the output queue
 and then stops the raster input. No raster word is lost or reordered.
 
