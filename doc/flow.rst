@@ -103,6 +103,10 @@ ECO         ``flow/lib/eco.tcl``    slew, setup and hold repair on extracted
                                     parasitics and a reroute, in three rounds
                                     (``5_3_eco``, ``5_4_eco`` and ``5_5_eco``, each
                                     on the last round's database, extracted again)
+top ECO     ``flow/hiz/clock_trim.  at the top: clock trim on the third round's
+            tcl``, ``eco_hold.      database, hold repair (``5_6_eco``), and
+            tcl``, ``eco_budget.    threshold-voltage swaps where a partition's input
+            tcl``                   budget is missed (``5_7_eco``)
 final       ``flow/lib/final.tcl``  final database, DEF, netlist and SPEF, then
                                     ``scripts/gds.py`` and the timing of each corner
                                     (``flow/lib/final_timing.tcl``)
@@ -375,6 +379,27 @@ database left as the third round wrote it. It writes ``reports/trim_summary.txt`
 the partition built at commit ``d679d6d`` the tree builder had left one leaf buffer of
 bank 2's gated ``merged_clk`` tree 73 um from its six registers, which saw 66.1 ps;
 a swap of that buffer to SLVT gained 1.2 ps, since the slew is the wire's.
+
+At the top, two scripted ECO stages follow the trim. ``flow/hiz/eco_hold.tcl``
+(``5_6_eco``) reads the trimmed database's SPEF for SS and FF and inserts hold buffers
+only at endpoints under 5 ps, until each reaches 10 ps; the signal nets, clock nets
+excepted, are then routed again from their guides. A database that meets hold by 5 ps
+is passed on unchanged (``reports/eco_hold_summary.txt``).
+
+``flow/hiz/eco_budget.tcl`` (``5_7_eco``) then holds the top to the port budgets of
+the partition's own constraints, which the top's timing does not see: it reads the
+partition through its views, whose setup arcs give only what the partition needs
+inside. A session of its own extracts ``5_6_eco`` first. At SS in functional mode the
+stage measures every partition input as ``make budgets`` does (the latest arrival at
+the pin less the partition's mean clock arrival, from ``flow/lib/budgets.tcl``, which
+the check shares), and swaps each cell on the worst path to an input within 5 ps of
+its budget, from the pin back to the launching register, to SLVT. The flavors share
+one outline, so no cell moves and no wire changes. A swap is undone when the least
+hold slack through the cell at SS falls below 50 ps; hold at FF is left to the final
+stage's report and sign-off. The stage fails when an input is still over its budget,
+and passes a database that covers every input budget by 5 ps on unchanged. It writes
+``reports/eco_budget_summary.txt``. Output budgets are checked only by ``make
+budgets``.
 
 The final stage writes ``6_final.odb``, the DEF and the netlist before it extracts the
 SPEF. ``scripts/gds.py`` streams the DEF to ``6_final.gds`` with KLayout, merging the

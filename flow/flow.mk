@@ -84,12 +84,17 @@ $$($(1)_DIR)/stamps/eco3: $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_4_eco.odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/extract.tcl flow/lib/eco.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) $$(wildcard flow/$(1)/clock_trim.tcl) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_blocks.tcl) $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 # A block with flow/<block>/eco_hold.tcl gets a hold ECO on its trimmed
-# database, routing only the nets that it changes, and the final stage reads
-# its result
-$(1)_FINAL_FROM := $$(if $$(wildcard flow/$(1)/eco_hold.tcl),5_6_eco,5_5_eco)
+# database, routing only the nets that it changes. A block with
+# flow/<block>/eco_budget.tcl then gets threshold-voltage swaps, which move
+# no cell and no wire, where it misses a partition's port budget. The final
+# stage reads the last of them.
+$(1)_FINAL_FROM := $$(if $$(wildcard flow/$(1)/eco_budget.tcl),5_7_eco,$$(if $$(wildcard flow/$(1)/eco_hold.tcl),5_6_eco,5_5_eco))
 
 $$($(1)_DIR)/stamps/eco_hold: $$($(1)_DIR)/5_5_eco.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/5_5_eco.odb $$($(1)_DIR)/5_5_eco.spef $(FLOW_LIB) flow/lib/finish_kit.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_route.tcl) $$(wildcard flow/$(1)/eco_hold.tcl) flow/$(1)/clock.tcl $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
+
+$$($(1)_DIR)/stamps/eco_budget: $$($(1)_DIR)/5_6_eco.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/5_6_eco.odb $(FLOW_LIB) flow/lib/extract.tcl flow/lib/budgets.tcl $$($(1)_SETUP) $$(wildcard flow/$(1)/eco_budget.tcl) $$($(1)_MACROS) constraints/hiz_partition_func.sdc $$($(1)_SDC),$$(shell $(OPENROAD) -version) $(FLOW_HOME))
 
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/$$($(1)_FINAL_FROM).odb $(FLOW_LIB) flow/lib/finish_kit.tcl flow/lib/final.tcl flow/lib/final_timing.tcl scripts/gds.py $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_GDS),$$(shell $(OPENROAD) -version) $(FLOW_HOME) $$(shell klayout -v))
@@ -153,6 +158,11 @@ $$($(1)_DIR)/5_5_eco.odb: $$($(1)_DIR)/stamps/eco3
 $$($(1)_DIR)/5_6_eco.odb: $$($(1)_DIR)/stamps/eco_hold
 	$$(call run_openroad,flow/$(1)/eco_hold.tcl,$(1),5_6_eco)
 	@cat $$($(1)_DIR)/reports/eco_hold_summary.txt
+
+$$($(1)_DIR)/5_7_eco.odb: $$($(1)_DIR)/stamps/eco_budget
+	$$(call run_openroad,flow/lib/extract.tcl,$(1),5_6_extract,FLOW_STAGE=5_6_eco)
+	$$(call run_openroad,flow/$(1)/eco_budget.tcl,$(1),5_7_eco)
+	@cat $$($(1)_DIR)/reports/eco_budget_summary.txt
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 	$$(call run_openroad,flow/lib/final.tcl,$(1),6_final,FLOW_FINAL_SOURCE=$$($(1)_FINAL_FROM))

@@ -1,5 +1,6 @@
 # Partition boundary budgets at the top
 source flow/lib/common.tcl
+source flow/lib/budgets.tcl
 
 set odb_file $::env(BUDGET_ODB)
 set report_file $::env(BUDGET_REPORT)
@@ -19,75 +20,6 @@ set mode [expr {[info exists ::env(BUDGET_MODE)] ? $::env(BUDGET_MODE) : "func"}
 set corner [expr {[info exists ::env(BUDGET_CORNER)] ? $::env(BUDGET_CORNER) : "SS"}]
 set budget_sdc [expr {[info exists ::env(BUDGET_SDC)] ? $::env(BUDGET_SDC) : "constraints/hiz_partition_$mode.sdc"}]
 
-proc port_patterns {text} {
-    if {[regexp {^\[get_ports \{([^\}]+)\}\]$} $text -> patterns] || [regexp {^\[get_ports ([^\s\[\]\{\}]+)\]$} $text -> patterns]} {
-        return $patterns
-    }
-    return ""
-}
-
-proc read_budgets {file} {
-    if {![file readable $file]} {
-        error "budgets: cannot read $file"
-    }
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set variables [dict create]
-    set groups [dict create]
-    set number 0
-    foreach line $lines {
-        incr number
-        set line [string trim $line]
-        if {[regexp {^set (\w+) (\[get_ports .*\])$} $line -> variable target]} {
-            set patterns [port_patterns $target]
-            if {$patterns eq ""} {
-                error "budgets: $file line $number: cannot read the ports in '$line'"
-            }
-            dict set variables $variable $patterns
-            continue
-        }
-        if {![regexp {set_(input|output)_delay} $line]} {
-            continue
-        }
-        if {![regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) (.+)$} $line -> direction side value target]} {
-            error "budgets: $file line $number: cannot read the budget in '$line'"
-        }
-        if {[regexp {^\$(\w+)$} $target -> variable]} {
-            if {![dict exists $variables $variable]} {
-                error "budgets: $file line $number: \$$variable is not set to ports above"
-            }
-            set name $variable
-            set patterns [dict get $variables $variable]
-        } else {
-            set patterns [port_patterns $target]
-            if {$patterns eq ""} {
-                error "budgets: $file line $number: cannot read the ports in '$line'"
-            }
-            set name [join $patterns ","]
-        }
-        set key [list $direction $name]
-        if {[dict exists $groups $key $side]} {
-            error "budgets: $file line $number: a second -$side for $name"
-        }
-        dict set groups $key patterns $patterns
-        dict set groups $key $side $value
-    }
-    set port_groups {}
-    dict for {key group} $groups {
-        lassign $key direction name
-        foreach side {max min} {
-            if {![dict exists $group $side]} {
-                error "budgets: $file has no -$side $direction delay for $name"
-            }
-        }
-        lappend port_groups [list $name $direction [dict get $group patterns] [dict get $group max] [dict get $group min]]
-    }
-    if {![llength $port_groups]} {
-        error "budgets: $file sets no port budget"
-    }
-    return $port_groups
-}
 set port_groups [read_budgets $budget_sdc]
 puts "budgets: [llength $port_groups] port groups from $budget_sdc"
 
@@ -130,19 +62,6 @@ sta::worst_slack_cmd min
 set period [format %.1f [get_property [get_clocks clk] period]]
 
 # Read the partition's insertion delay from its view at the corner
-# The view gives the earliest and latest register clock arrivals inside the
-# partition as min_clock_tree_path and max_clock_tree_path on clk. Their
-# midpoint stands in for the mean that the partition's budgets count from.
-proc clock_tree_path {liberty type} {
-    set channel [open $liberty]
-    set text [read $channel]
-    close $channel
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-        error "budgets: no rising $type in $liberty"
-    }
-    return $value
-}
 set view [macro_liberty hiz_partition $corner]
 set tree_min [clock_tree_path $view min_clock_tree_path]
 set tree_max [clock_tree_path $view max_clock_tree_path]
@@ -161,12 +80,7 @@ set mean [dict create]
 set clock_lines {}
 foreach partition $partitions {
     set name [get_full_name $partition]
-    set clock_pin [get_pins -of_objects $partition -filter "lib_pin_name == clk"]
-    set late [get_property $clock_pin arrival_max_rise]
-    set early [get_property $clock_pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-        error "budgets: no clock arrival at $name/clk"
-    }
+    lassign [partition_clock_arrival $partition] early late
     dict set mean $name [expr {($late + $early) / 2.0 + $insertion}]
     lappend clock_lines [format "%-16s %8.1f %8.1f %8.1f" $name $early $late [dict get $mean $name]]
 }
