@@ -418,8 +418,9 @@ Target              Check                                                  Bad i
                     ``pixel_valid``, the credits and ``alarm_droop`` must  settings
                     be known, on the RTL and the final netlists
 ``flat-timing``     both levels' final netlists in ``sta``, each           ``partition_no_nets.spef``
-                    partition copy with its own SPEF, func and shift at
-                    SS and FF, boundary paths reported apart
+                    partition copy with its own SPEF, read before and
+                    after the constraints, func and shift at SS and FF,
+                    boundary paths reported apart
 ``sensor-timing``   every path to and from the sensor, top alone and       ``droop_sensor_late_enable_ss.lib``
                     flat, in every mode at both corners
 ``bank-rate-sim``   the partition alone in Verilator: writing queries in   ``bank_rate_shared_pick.patch``
@@ -437,6 +438,15 @@ Target              Check                                                  Bad i
                                                                            ``ir_partition.json`` (no power
                                                                            figure)
 ==================  =====================================================  ===============================
+
+Flat timing reads the parasitics before the constraints as well as after them, so
+that the register that the port budgets count from is picked with the wires in, as
+sign-off picks it. Flat, that register is the one nearest the mean over every register
+of the unit, the partitions' included, while the top's sign-off takes the mean over the
+top's own registers only. On the top laid out by the flow of commit ``2b33dd2`` the
+mean at SS was 518.4 ps over all 34,735 registers and 493.5 ps over the top's 5,087,
+so flat timing counts the top's port budgets from a later edge than sign-off does, and
+its input paths read worse and its output paths better.
 
 The IR-share check compares the top's configuration with the partition's run. It
 does not read back the load that the top's run applied to each partition, so a top

@@ -40,6 +40,23 @@ if {![llength $partitions]} {
 puts $results "partitions [llength $partitions]"
 puts "flat: partitions $partitions"
 
+# Read the parasitics of each level before the constraints too, so that the
+# register that the port budgets count from is picked with the wires in, as
+# sign-off and the flow's own stages pick it. Picked without them, on the
+# top laid out by the flow of commit 2b33dd2, the reference register's late
+# arrival at SS was 573.2 ps, against 551.9 ps for the register picked with
+# the wires in, so every input path read 21.3 ps worse.
+proc read_parasitics {} {
+    global top_spef partition_spef partitions
+    puts "flat: reading $top_spef [elapsed]"
+    read_spef $top_spef
+    foreach instance $partitions {
+        puts "flat: reading $partition_spef for $instance"
+        read_spef -path $instance $partition_spef
+    }
+}
+read_parasitics
+
 # Read the mode's constraints as the flow's final timing does
 set ::clock_tree_built 1
 puts "flat: reading constraints/hiz_$mode.sdc [elapsed]"
@@ -62,16 +79,9 @@ if {$mode eq "shift"} {
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# Read the parasitics of each level after the constraints, whose loads and
-# drivers reach a net's reduced model only when it is read after them. The
-# clock's mean arrival for the port budgets is then taken without them,
-# unlike in sign-off, which reads them before the constraints as well.
-puts "flat: reading $top_spef [elapsed]"
-read_spef $top_spef
-foreach instance $partitions {
-    puts "flat: reading $partition_spef for $instance"
-    read_spef -path $instance $partition_spef
-}
+# Read the parasitics again after the constraints, whose loads and drivers
+# reach a net's reduced model only when it is read after them
+read_parasitics
 
 # Check the annotation
 puts "flat: checking the annotation [elapsed]"
