@@ -20,13 +20,24 @@ CHAIN = [
 ]
 
 # A block with a hold ECO stage runs it between the third ECO round and the
-# final stage, as the make rules do
-HOLD_ECO = [("eco_hold", "5_5_eco.odb", "5_6_eco.odb"), ("final", "5_6_eco.odb", "6_final.odb")]
-NO_HOLD_ECO = [("final", "5_5_eco.odb", "6_final.odb")]
+# final stage, and a block with a budget ECO stage runs that after the hold
+# ECO, as the make rules do
+HOLD_ECO = [("eco_hold", "5_5_eco.odb", "5_6_eco.odb")]
+BUDGET_ECO = [("eco_budget", "5_6_eco.odb", "5_7_eco.odb")]
 
 
 def block_chain(block):
-    return CHAIN + (HOLD_ECO if os.path.isfile(os.path.join("flow", block, "eco_hold.tcl")) else NO_HOLD_ECO)
+    chain = list(CHAIN)
+    last = "5_5_eco.odb"
+    if os.path.isfile(os.path.join("flow", block, "eco_hold.tcl")):
+        chain += HOLD_ECO
+        last = "5_6_eco.odb"
+        if os.path.isfile(os.path.join("flow", block, "eco_budget.tcl")):
+            chain += BUDGET_ECO
+            last = "5_7_eco.odb"
+    return chain + [("final", last, "6_final.odb")]
+
+
 FINAL = ["6_final.odb", "6_final.v", "6_final.def", "6_final.spef", "6_final.gds", "6_final.lefs"]
 CORNERS = ["ss", "tt", "ff"]
 
@@ -93,7 +104,7 @@ class Inputs:
             return
         recorded = stamp_hashes(stamp_file).get(source)
         if recorded is None:
-            databases = {name for _, name, _ in CHAIN + HOLD_ECO} | {"6_final.odb"}
+            databases = {name for _, name, _ in CHAIN + HOLD_ECO + BUDGET_ECO} | {"6_final.odb"}
             read = [path for path in stamp_hashes(stamp_file) if os.path.basename(path) in databases]
             self.stale.append(f"the {stage} stage last read {' '.join(read) or 'no database'}, not {source} ({stamp_file})")
         elif recorded != digest(source):
