@@ -645,7 +645,34 @@ pictures (``*.png``) are drawn by ``make pictures`` with ``scripts/write_def.tcl
      - 0
      - 0 after seven passes (8,853, 1,751, 1,415, 85, 1, 1, 0)
      - 3,224.1 at global route
-     - this table
+     - ``top_current.rst``
+   * - top on the current partition's views, resumed
+     - ``2b33dd2``
+     - top
+     - ECO round 1 (every net routed again from its guides, 2,647 s), rounds 2 and 3
+       passed on, clock trim (15 swaps), hold ECO passed on, final;
+       ``make budgets-final`` failed (``rst_n`` 412.5 ps against 390 at SS), flat
+       timing failed (-17.8 ps on ``pixel_ready``); ``signoff run --record`` gave
+       SIGNOFF OPEN (levels; 28 passed)
+     - +16.1
+     - 0.0
+     - 6.5 (FF)
+     - 0
+     - 0 after six passes of the ECO route
+     - 3,243 (sign-off)
+     - ``top_current.rst``
+   * - top, budget ECO
+     - ``4fde775`` (flat timing ``1da7ce1``)
+     - top
+     - budget ECO (4 SLVT swaps), final, own checks, ``signoff run --record``
+       (SIGNOFF OPEN: levels, the partition being open; 28 passed)
+     - +16.1 (sign-off)
+     - 0.0
+     - 6.5 (FF)
+     - 0
+     - 0
+     - 3,243 (sign-off)
+     - ``top_current.rst``
 
 CI runs
 -------
@@ -698,5 +725,8 @@ Commit          Setting                                         Time (minutes)
                 SIGNOFF_JOBS=4``, idle machine
 ``81bfd6e``     clean clone, empty home folder, ``THREADS=4     25
                 SIGNOFF_JOBS=2``, the top's 8-thread detailed
+                routing beside it
+``e097acb``     clean clone, empty home folder, ``THREADS=4     25.1
+                SIGNOFF_JOBS=2``, the top's 8-thread ECO
                 routing beside it
 ==============  ==============================================  ================

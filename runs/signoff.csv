@@ -4,19 +4,19 @@ hiz,bench_latency_cycles,10
 hiz,bench_pixels_per_cycle,256
 hiz,bench_window_end_ns,6444
 hiz,bench_window_start_ns,301
-hiz,cell_area_um2,3260.13
+hiz,cell_area_um2,3242.96
 hiz,core_area_um2,169916
 hiz,die_area_um2,170552
 hiz,excepted_endpoints,8
 hiz,exceptions,6
-hiz,hold_slack_ns,0.006356
+hiz,hold_slack_ns,0.006491
 hiz,max_delays_ns,1
 hiz,period_ns,1
-hiz,power_mw,145.568
-hiz,setup_slack_ns,0.037034
+hiz,power_mw,146.201
+hiz,setup_slack_ns,0.016116
 hiz,synth_cells,14627
-hiz,timed_endpoints,22062
-hiz,wire_length_um,357565
+hiz,timed_endpoints,22066
+hiz,wire_length_um,358634
 hiz_partition,bench_cycles,6525
 hiz_partition,bench_latency_cycles,10
 hiz_partition,bench_pixels_per_cycle,256
