@@ -729,4 +729,7 @@ Commit          Setting                                         Time (minutes)
 ``e097acb``     clean clone, empty home folder, ``THREADS=4     25.1
                 SIGNOFF_JOBS=2``, the top's 8-thread ECO
                 routing beside it
+``3e2b9ff``     clean clone, empty home folder, ``THREADS=4     23.6
+                SIGNOFF_JOBS=2``, the 4-thread hand-off beside
+                its first minutes
 ==============  ==============================================  ================

@@ -60,7 +60,7 @@ global route, and `runs/top_current.rst`). Sign-off figures are from `signoff ru
 | Slew | Liberty and constraints | no pin over at either level | sign-offs |
 | Mutants | 85% and 70% | partition 86.7% and 90%; top 96.7% and 95% | sign-offs |
 | Power | recorded | partition 16.678 mW, top 146.2 mW with each partition at 16.678 mW | sign-offs (estimate) |
-| DRC, LVS | clean | 0 DRC markers at both levels, LVS clean | sign-offs |
+| DRC, LVS | clean | sign-off's DRC passes at both levels (at the top its deck ran 258 rules on 343 of the die's 1,711 windows, and left 368,359 markers in 17 rules that stock blocks break too unjudged); LVS clean | sign-offs |
 | Cell count | partition about 21,000 (size check allows 1.5 times); top about 16,000 of its own; about 184,000 in all as placed | partition 41,169 at synthesis, 37,609 with buffers and ties aside, against 31,500: missed (`hiz_partition:size`); top 14,627 at synthesis, 13,596 with buffers and ties aside, within 24,000 (size check passes); as placed: partition 44,693, top's own 19,855, unit 377,399, about twice the 184,000: missed | `signoff run` size check at each level; `make vt-share` on the final netlists |
 | Sign-off | SIGNOFF PASS at both levels | partition OPEN (27 passed, open: size); top OPEN (28 passed, open: `levels`, the partition being open); release 1.1 was PASS at both levels | sign-offs |
 
@@ -86,6 +86,13 @@ which took about 6 hours 10 minutes at 8 threads on a 15-core machine (partition
 hours with its sign-off beside the top, top 3.8 hours, then the top's sign-off, 38
 minutes).
 
+The layout of the current RTL is not a release, since it is not signed off. `make
+handoff HANDOFF_TOP_RUN=4fde775 HANDOFF_PARTITION_RUN=2b33dd2`, run from a clean
+checkout of `e1e20c6` on its final databases, wrote the hand-off folder of it (33
+files, 21 minutes at 4 threads beside CI), and every stand-alone constraint file timed
+every port group as the signed constraints do (0.000 ps apart). The integration guide
+keeps release 1.1's figures.
+
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off
@@ -94,8 +101,8 @@ bench and shows it failing on two bad engines, places the partition and checks i
 constraints and floorplan targets, runs the early sign-off checks on both levels,
 checks the top's floorplan targets and shows the SLVT share check failing on a bad
 input. It ends with a line `N passed, N failed`. The latest clean clone to run it, of
-commit `e097acb` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, gave 15
-passed, 0 failed in 25.1 minutes with the top's 8-thread ECO routing beside it; on
+commit `3e2b9ff` with an empty home folder and `THREADS=4 SIGNOFF_JOBS=2`, gave 15
+passed, 0 failed in 23.6 minutes with the 4-thread hand-off beside its first minutes; on
 an otherwise idle machine a clean clone of `32d8539` took 15.5 minutes. The earlier
 figures are in the run table (`runs/runs.rst`).
 
