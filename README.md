@@ -89,8 +89,9 @@ minutes).
 The layout of the current RTL is not a release, since it is not signed off. `make
 handoff HANDOFF_TOP_RUN=4fde775 HANDOFF_PARTITION_RUN=2b33dd2`, run from a clean
 checkout of `e1e20c6` on its final databases, wrote the hand-off folder of it (33
-files, 21 minutes at 4 threads beside CI), and every stand-alone constraint file timed
-every port group as the signed constraints do (0.000 ps apart). The integration guide
+files, 21 minutes at 4 threads, a CI run beside its last minutes), and every
+stand-alone constraint file timed every port group as the signed constraints do
+(0.000 ps apart). The integration guide
 keeps release 1.1's figures.
 
 ## Building and testing
