@@ -156,7 +156,6 @@ Hand-off
 ``make handoff HANDOFF_TOP_RUN=4fde775 HANDOFF_PARTITION_RUN=2b33dd2
 HANDOFF_THREADS=4``, run from a clean checkout of ``e1e20c6`` with the same build
 folder, wrote 33 files in 21 minutes, a CI run beside its last minutes. Its input
-check found both
-levels' inputs from one unbroken run, and its manifest names ``e1e20c6`` with no
-uncommitted change. Each of the 12 stand-alone constraint files timed its level's port
-groups as the signed constraints do, 0.000 ps apart.
+check found both levels' inputs from one unbroken run, and its manifest names
+``e1e20c6`` with no uncommitted change. Each of the 12 stand-alone constraint files
+timed its level's port groups as the signed constraints do, 0.000 ps apart.
